@@ -62,7 +62,8 @@ counting beats from the previous ``cand_last``. If ``cand_last`` comes on any
 beat but the eighth, or the eighth beat lacks it, the candidate is dropped,
 ``ERR.cand_frame`` is set, and beats are discarded up to and including the
 next ``cand_last``. ``cand_user_last`` is honoured on that beat even when the
-candidate is dropped.
+candidate is dropped, and ignored on a beat without ``cand_last``. A
+``cand_last`` on the first beat of a candidate drops a one-beat candidate.
 
 A user ends at the candidate with ``cand_user_last``. If the number of its
 well-framed candidates differs from the descriptor's count, ``ERR.cand_count``
@@ -83,7 +84,11 @@ port                   dir    bits   meaning
 ``res_user_last``      out    1      with ``res_last``: the user's last result
 =====================  =====  =====  ===========================================
 
-Results leave in candidate order. ``res_valid`` stays high and the beat
+Within a head's 256 bits, result element ``i`` lies in bits ``16i+15:16i``,
+as in the query. ``res_user_last`` marks the last result returned for the
+user: the count-th, or the last well-framed candidate's if fewer came. A user
+whose candidates were all dropped returns no result and no
+``res_user_last``. Results leave in candidate order. ``res_valid`` stays high and the beat
 stays unchanged until ``res_ready`` is seen. A stall of any length loses
 nothing, because a microbatch starts only with room for its results.
 

@@ -68,7 +68,7 @@ Each of the 16 products and the bias form a term with an unsigned mantissa
 ==========  ====================================  ==============================
 term        ``M``                                  ``E``
 ==========  ====================================  ==============================
-product     ``{1, qf} * {ek != 0, kf}`` (12 bits)  ``eq + max(ek, 1)``
+product     ``{1, qf} * {ek != 0, kf}`` (12 bits)  ``eq + max(ek, 1) + 10``
 bias        ``{1, bf} << 3`` (11 bits)             ``eb + 17``
 zero        0                                      0
 ==========  ====================================  ==============================
@@ -158,7 +158,8 @@ bits          content
 511:384       value of token 2p+1
 ============  ==================
 
-A key or value row holds element ``i`` in bits ``8i+7:8i``. A record of ``n``
+A key or value row holds element ``i`` in bits ``8i+7:8i``. Memory byte
+``64w + j`` is bits ``8j+7:8j`` of beat ``w``, as on the AXI4 read data bus. A record of ``n``
 tokens is ``8 * ceil(n/2)`` beats. For odd ``n`` the last pair's second token
 is never read. The history base must be 4 KB aligned, so every 64-beat burst
 stays inside one 4 KB page.
