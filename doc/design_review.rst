@@ -32,7 +32,7 @@ covers it. Where the covering run does not exist yet, the row says so.
      - major
      - One 256-bit result port cannot deliver two or three lanes by ``n + 24``
        if the lanes are read one after the other from a shared register.
-     - A tile drives lane ``j`` at ``S + n + 21 + j``. Each column tap holds
+     - A tile drives lane ``j`` at ``S + n + 22 + j``. Each column tap holds
        one register per lane and tile, and the result chain drains them.
      - RTL assertion on the result slots at the tile's port; bench checks
        every result.

@@ -204,7 +204,7 @@ port            meaning                                     rule
 A microbatch that starts with ``mb_start`` high in cycle ``S`` reads bank
 ``mb_bank`` for ``mb_len = n`` tokens and uses staging buffer ``mb_buf`` for
 the lanes in ``mb_lanes``. The tile drives lane ``j``'s result on ``res_*``
-in cycle ``S + n + 21 + j`` for each lane whose ``mb_lanes`` bit is set, and
+in cycle ``S + n + 22 + j`` for each lane whose ``mb_lanes`` bit is set, and
 nothing in the other slots. The last lane is therefore out by ``n + 24`` at
 every ``LANES`` from 1 to 3.
 

@@ -9,11 +9,11 @@ package kva_pkg;
   localparam int MAX_LENGTH = 512;
 
   // Tile result slot: lane j leaves at start + n + RESULT_DELAY + j
-  localparam int RESULT_DELAY = 21;
+  localparam int RESULT_DELAY = 22;
 
   // Lane pipeline, set by the lane's own stage count
-  localparam int LANE_VALUE_DELAY = 12;
-  localparam int LANE_OUTPUT_DELAY = 4;
+  localparam int LANE_VALUE_DELAY = 11;
+  localparam int LANE_OUTPUT_DELAY = 6;
 
   // Core reset pipeline to every tile
   localparam int RESET_DEPTH = 4;
