@@ -1,0 +1,103 @@
+# Synthesis, cell counts and equivalence rules
+#
+# Included by the project's Makefile, or run alone from the project's root:
+#   make -f tools/synthesis.mk syn
+# Outputs go to build/syn/LEVEL/.
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+SYN_DIR := build/syn
+SYN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow corner, LVT first, SRAM last
+SYN_VTS := LVT RVT SLVT
+SYN_LIBS := $(foreach vt,$(SYN_VTS), \
+  $(SYN_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(SYN_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(SYN_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(SYN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(SYN_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(SYN_LIB_DIR)/fakeram_256x128.lib
+export SYN_LIBS
+
+RTL_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv)
+
+.PHONY: syn syn-tile syn-engine syn-lanes eqcheck-tile
+.SECONDARY:
+syn: syn-tile syn-engine
+syn-tile: $(SYN_DIR)/kva_tile/synth.v $(SYN_DIR)/kva_tile/cells.txt
+syn-engine: $(SYN_DIR)/kva_engine/synth.v $(SYN_DIR)/kva_engine/cells.txt
+
+# File lists from the design descriptions
+$(SYN_DIR)/%/files.f: designs/%.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+# Tile, alone
+$(SYN_DIR)/kva_tile/synth.v: $(SYN_DIR)/kva_tile/files.f constraints/kva_tile_func.sdc tools/synthesis.tcl $(RTL_SOURCES)
+	@echo "synthesis: kva_tile"
+	/usr/bin/time -f "synthesis: %e s wall, %M kB" gatesyn tools/synthesis.tcl kva_tile $< constraints/kva_tile_func.sdc $(@D) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "^(Warning|Error)|FLOW-04[06]|^synthesis:" $(@D)/synth.log
+
+# Engine, with the hardened tile as a black box
+$(SYN_DIR)/kva_engine/synth.v: $(SYN_DIR)/kva_engine/files.f constraints/kva_engine_func.sdc tools/synthesis.tcl $(RTL_SOURCES)
+	@echo "synthesis: kva_engine"
+	/usr/bin/time -f "synthesis: %e s wall, %M kB" gatesyn tools/synthesis.tcl kva_engine $< constraints/kva_engine_func.sdc $(@D) kva_tile \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "^(Warning|Error)|FLOW-04[06]|^synthesis:" $(@D)/synth.log
+
+# Cell counts by class
+$(SYN_DIR)/%/cells.txt: $(SYN_DIR)/%/synth.v tools/cell_counts.py
+	$(PYTHON) tools/cell_counts.py $< | tee $@
+
+# Tile size at each LANES value, from a copy of the package
+LANES_VALUES := 1 2 3
+syn-lanes: $(foreach n,$(LANES_VALUES),$(SYN_DIR)/lanes_$(n)/kva_tile/cells.txt $(SYN_DIR)/lanes_$(n)/kva_engine/cells.txt)
+
+$(SYN_DIR)/lanes_%/kva_pkg.sv: rtl/kva_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int LANES = )[0-9]+;/\1$*;/' $< > $@
+	grep -q "LANES = $*;" $@
+
+$(SYN_DIR)/lanes_%/kva_tile/files.f: $(SYN_DIR)/kva_tile/files.f $(SYN_DIR)/lanes_%/kva_pkg.sv
+	@mkdir -p $(@D)
+	sed 's|^rtl/kva_pkg.sv$$|$(SYN_DIR)/lanes_$*/kva_pkg.sv|' $< > $@
+
+$(SYN_DIR)/lanes_%/kva_engine/files.f: $(SYN_DIR)/kva_engine/files.f $(SYN_DIR)/lanes_%/kva_pkg.sv
+	@mkdir -p $(@D)
+	sed 's|^rtl/kva_pkg.sv$$|$(SYN_DIR)/lanes_$*/kva_pkg.sv|' $< > $@
+
+$(SYN_DIR)/lanes_%/kva_tile/synth.v: $(SYN_DIR)/lanes_%/kva_tile/files.f constraints/kva_tile_func.sdc tools/synthesis.tcl $(RTL_SOURCES)
+	/usr/bin/time -f "synthesis: %e s wall, %M kB" gatesyn tools/synthesis.tcl kva_tile $< constraints/kva_tile_func.sdc $(@D) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(SYN_DIR)/lanes_%/kva_engine/synth.v: $(SYN_DIR)/lanes_%/kva_engine/files.f constraints/kva_engine_func.sdc tools/synthesis.tcl $(RTL_SOURCES)
+	/usr/bin/time -f "synthesis: %e s wall, %M kB" gatesyn tools/synthesis.tcl kva_engine $< constraints/kva_engine_func.sdc $(@D) kva_tile \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+# Tile equivalence, netlist against RTL
+# The checker refuses links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below.
+EQ_TILE := $(SYN_DIR)/kva_tile/eq
+eqcheck-tile: $(EQ_TILE)/result.txt
+
+$(EQ_TILE)/in/ref.v: $(SYN_DIR)/kva_tile/files.f $(RTL_SOURCES)
+	@mkdir -p $(@D)
+	gatesyn ref --top kva_tile $(addprefix --lib ,$(SYN_LIBS)) --remove-port scan_out -o $@ $$(cat $<) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+
+$(EQ_TILE)/in/net.v: $(SYN_DIR)/kva_tile/synth.v tools/strip_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) tools/strip_ports.py scan_out < $< > $@
+
+$(EQ_TILE)/job.yaml: tools/eqcheck_tile.yaml $(SYN_DIR)/kva_tile/synth.v
+	@mkdir -p $(@D)/in
+	rm -rf $(@D)/in/stages
+	cp -r $(SYN_DIR)/kva_tile/stages $(@D)/in/stages
+	sed -e 's|@LIBS@|$(shell echo $(SYN_LIBS) | sed "s/ /, /g")|' $< > $@
+
+$(EQ_TILE)/result.txt: $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/net.v $(EQ_TILE)/job.yaml
+	@echo "eqcheck: kva_tile netlist against RTL"
+	cd $$(realpath $(EQ_TILE)) && /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; exit $$status
