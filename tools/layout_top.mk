@@ -1,0 +1,65 @@
+# Top layout stages of kva_engine with laypnr
+#
+#   make -f tools/layout_top.mk top-place        floorplan to detailed placement
+#   make -f tools/layout_top.mk top-check        floorplan and scan check on the placed top
+#   make -f tools/layout_top.mk top-image        picture of the placed top
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+TOP_RESULTS ?= build/kva_engine
+TOP_TRIALS ?= build/pnrtop
+
+# Inputs from synthesis, the tile flow and the constraints, with trial stand-ins until they exist
+TOP_NETLIST ?= $(firstword $(wildcard build/syn/kva_engine/synth.v) $(TOP_TRIALS)/prov/kva_engine.v)
+TILE_LEF ?= $(firstword $(wildcard build/kva_tile/kva_tile.lef) $(TOP_TRIALS)/prov/kva_tile.lef)
+TILE_LIB ?= $(firstword $(wildcard build/kva_tile/kva_tile_slow.lib build/kva_tile/kva_tile.lib) $(TOP_TRIALS)/prov/kva_tile.lib)
+TOP_SDC ?= $(firstword $(wildcard constraints/kva_engine_func.sdc) $(TOP_TRIALS)/kva_engine.sdc)
+
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TILE_LEF=$(abspath $(TILE_LEF)) \
+  TILE_LIB=$(abspath $(TILE_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS))
+TOP_COMMON = flow/top/settings.tcl flow/top/load.tcl
+
+# Run one stage: $(1) script, $(2) output stage
+define top_stage
+	@mkdir -p $(TOP_RESULTS)/logs
+	@echo "top: $(2)"
+	@start=$$(date +%s); \
+	$(TOP_ENV) $(LAYPNR) -exit $(1) > $(TOP_RESULTS)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(TOP_RESULTS)/logs/$(2).log; exit 1; }; \
+	echo "top: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: top-place top-check top-image
+
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/2_1_floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TOP_SDC)
+	$(call top_stage,flow/top/floorplan.tcl,2_1_floorplan)
+
+$(TOP_RESULTS)/2_2_power.odb: flow/top/power.tcl $(TOP_RESULTS)/2_1_floorplan.odb
+	$(call top_stage,flow/top/power.tcl,2_2_power)
+
+$(TOP_RESULTS)/2_3_scan.odb: flow/top/scan_swap.tcl $(TOP_RESULTS)/2_2_power.odb
+	$(call top_stage,flow/top/scan_swap.tcl,2_3_scan)
+
+$(TOP_RESULTS)/3_1_global.odb: flow/top/global_place.tcl $(TOP_RESULTS)/2_3_scan.odb
+	$(call top_stage,flow/top/global_place.tcl,3_1_global)
+
+$(TOP_RESULTS)/3_place.odb: flow/top/detail_place.tcl $(TOP_RESULTS)/3_1_global.odb
+	$(call top_stage,flow/top/detail_place.tcl,3_place)
+
+# The check reads the DEF in OpenROAD, since OpenROAD can't read laypnr's database
+TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_place.def
+top-check: $(TOP_RESULTS)/3_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(abspath $(TILE_LEF)) CHECK_DEF=$(abspath $(TOP_CHECK_DEF)) \
+	  SETTINGS=$(abspath flow/top/settings.tcl) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan_top.tcl
+
+top-image: $(TOP_RESULTS)/kva_engine_place.png
+
+$(TOP_RESULTS)/kva_engine_place.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(abspath $(TILE_LEF)) \
+	  IMAGE_DEF=$(abspath $(TOP_RESULTS)/3_place.def) IMAGE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/image.tcl
