@@ -1,0 +1,425 @@
+# Top global placement and scan stitch
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+load_stage 2_3_scan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL"}]
+}
+
+# Registers reached from a net through logic, and whether it reaches a tile pin
+proc registers_after {net} {
+  set found {}
+  set to_tile 0
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::tile_cell} {
+        set to_tile 1
+      } elseif {[is_register $inst]} {
+        dict set found $inst 1
+      } elseif {[dict size $seen] < 64} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list [dict keys $found] $to_tile]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Next register stage of the through-bus: new registers fed by a stage that feed no tile pin
+proc next_stage {stage earlier} {
+  set next [dict create]
+  foreach inst $stage {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach register [lindex [registers_after $net] 0] {
+      dict set next $register 1
+    }
+  }
+  set through {}
+  foreach register [dict keys $next] {
+    if {[lsearch -exact $earlier $register] >= 0} {
+      continue
+    }
+    set net [output_net $register]
+    if {$net ne "NULL" && ![lindex [registers_after $net] 1]} {
+      lappend through $register
+    }
+  }
+  return $through
+}
+
+# Find the fetch and candidate through-bus registers from their ports
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[string match {axi_rdata*} [$bterm getName]] || [string match {cand_data*} [$bterm getName]]} {
+    foreach register [lindex [registers_after [$bterm getNet]] 0] {
+      dict set port_registers $register 1
+    }
+  }
+}
+set west_stage [next_stage [dict keys $port_registers] [dict keys $port_registers]]
+set east_stage [next_stage $west_stage [concat [dict keys $port_registers] $west_stage]]
+puts "place: [dict size $port_registers] port registers, [llength $west_stage] west and [llength $east_stage] east through-bus registers"
+
+# Hold the two through-bus stages where the plan puts them, since wire length alone left
+# the west stage beside the port registers and the east stage short of the east half.
+set keepout [lindex [$block getObstructions] 0]
+set keepout_box [$keepout getBBox]
+set spine_low [expr {[$keepout_box yMin] - 12 * $dbu}]
+set spine_high [expr {[$keepout_box yMax] + 12 * $dbu}]
+set die_width [[$block getDieArea] xMax]
+proc fence {name stage x1 y1 x2 y2} {
+  if {[llength $stage] == 0} {
+    return
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  foreach inst $stage {
+    $region addInst $inst
+  }
+  puts [format "place: %s holds %d registers in %.1f %.1f %.1f %.1f" $name [llength $stage] \
+    [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}]]
+}
+fence spine_west $west_stage [expr {[$keepout_box xMin] - 36 * $dbu}] $spine_low [expr {[$keepout_box xMin] - 2 * $dbu}] $spine_high
+fence spine_east $east_stage [expr {$die_width * 2 / 3 - 20 * $dbu}] $spine_low [expr {$die_width * 2 / 3 + 20 * $dbu}] $spine_high
+
+# Place
+global_placement -timing_driven -density $place_density
+report_design_area
+
+# Follow a clock pin back through buffers and gates to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Order flops in a serpentine over stripes of rows, starting at the stripe nearest a point
+proc order_from {start flops} {
+  set stripe [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set rows [dict create]
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    dict lappend rows [expr {$y / $stripe}] [list $inst $x]
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {[llength $keys] > 0 && abs([lindex $start 1] - [lindex $keys end] * $stripe) < abs([lindex $start 1] - [lindex $keys 0] * $stripe)} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set direction -increasing
+  foreach key $keys {
+    foreach item [lsort -integer $direction -index 1 [dict get $rows $key]] {
+      lappend order [lindex $item 0]
+    }
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $order
+}
+
+# Keep a synchronizer's first stage off the end of a segment
+proc end_off_sync {order first_stages} {
+  set last [expr {[llength $order] - 1}]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    if {[lsearch -exact $first_stages [lindex $order $i]] < 0} {
+      break
+    }
+  }
+  if {$i < 0} {
+    error "scan segment holds only synchronizer first stages"
+  }
+  if {$i != $last} {
+    set inst [lindex $order $i]
+    set order [lreplace $order $i $i]
+    lappend order $inst
+    puts "scan: moved [$inst getName] to a segment end in place of a synchronizer first stage"
+  }
+  return $order
+}
+
+# Sort scan flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  dict lappend domains [clock_port [$inst findITerm CLK]] $inst
+}
+dict for {clock flops} $domains {
+  puts "scan: [llength $flops] flops on clock '$clock'"
+}
+if {[dict size $domains] > 2 || ![dict exists $domains clk]} {
+  error "scan: expected flops on clk and at most pclk, found [dict keys $domains]"
+}
+set core_flops [dict get $domains clk]
+set apb_flops [expr {[dict exists $domains pclk] ? [dict get $domains pclk] : {}}]
+
+# Start points behind a pin: registers and ports, through a few levels of logic
+proc start_points {iterm} {
+  set found {}
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < 6 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend found [list port [$bterm getName]]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        lappend found [list register $inst]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Port behind a pin through buffers and inverters alone
+proc buffered_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inputs [lmap input [[$driver getInst] getITerms] {
+      expr {[$input isInputSignal] ? $input : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Find synchronizer first stages: D from another clock's register, or straight from a reset port.
+# The synchronized resets reach every D through logic, so only a buffered path counts there.
+set first_stages {}
+foreach clock [dict keys $domains] {
+  foreach inst [dict get $domains $clock] {
+    if {[lsearch -exact $async_ports [buffered_port [$inst findITerm D]]] >= 0} {
+      lappend first_stages $inst
+      continue
+    }
+    foreach start [start_points [$inst findITerm D]] {
+      lassign $start kind item
+      if {$kind eq "register" && [clock_port [$item findITerm CLK]] ne $clock} {
+        lappend first_stages $inst
+        break
+      }
+    }
+  }
+}
+puts "scan: [llength $first_stages] synchronizer first stages"
+
+# Free the tiles' scan pins and the scan outputs from what synthesis tied them to
+proc disconnect_iterm {iterm} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+}
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_cell} {
+    regexp {\\?\[(\d+)\\?\]} [$inst getName] -> head
+    dict set tiles $head $inst
+  }
+}
+set columns [expr {[dict size $tiles] / 2}]
+set spine_order {}
+for {set column 0} {$column < $columns} {incr column} {
+  lappend spine_order [dict get $tiles $column] [dict get $tiles [expr {$column + $columns}]]
+}
+puts "scan: tile order [lmap inst $spine_order {$inst getName}]"
+for {set k 0} {$k < $scan_chains} {incr k} {
+  foreach inst $spine_order {
+    disconnect_iterm [$inst findITerm "scan_in\[$k\]"]
+    disconnect_iterm [$inst findITerm "scan_out\[$k\]"]
+  }
+
+  # Give each scan output a net of its own, since synthesis may share one tie net among ports
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  if {[$out_port getNet] ne "NULL"} {
+    $out_port disconnect
+  }
+  $out_port connect [odb::dbNet_create $block scan_out_net_$k]
+}
+
+# Join an output pin to an input pin, making a net where the output has none
+proc link {from to name} {
+  set net [$from getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $from connect $net
+  }
+  disconnect_iterm $to
+  $to connect $net
+}
+
+proc add_lockup {name clock_iterm near} {
+  set latch [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::lockup_cell] $name]
+  [$latch findITerm CLK] connect [$clock_iterm getNet]
+  set box [$near getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# Split the core flops into slabs from west to east, one a chain, with the APB segment in the
+# westmost chain beside the APB registers
+set total [expr {[llength $core_flops] + [llength $apb_flops]}]
+set per_chain [expr {int(ceil(double($total) / $scan_chains))}]
+set by_x [lsort -integer -index 1 [lmap inst $core_flops {list $inst [lindex [centre $inst] 0]}]]
+set start 0
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set count [expr {$k == 0 ? $per_chain - [llength $apb_flops] : $per_chain}]
+  if {$k == $scan_chains - 1} {
+    set count [expr {[llength $by_x] - $start}]
+  }
+  set slab [lmap item [lrange $by_x $start [expr {$start + $count - 1}]] {lindex $item 0}]
+  incr start $count
+
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set pin_box [$scan_in getBBox]
+  set order [end_off_sync [order_from [list [$pin_box xMin] [$pin_box yMin]] $slab] $first_stages]
+
+  # Link scan_in, the core flops, then the APB segment between lockup latches
+  set previous_net [$scan_in getNet]
+  if {$previous_net eq "NULL"} {
+    set previous_net [odb::dbNet_create $block scan_in_net_$k]
+    $scan_in connect $previous_net
+  }
+  set previous ""
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    disconnect_iterm $si
+    if {$previous eq ""} {
+      $si connect $previous_net
+    } else {
+      link [$previous findITerm QN] $si scan_net_${k}_[$inst getId]
+    }
+    set previous $inst
+  }
+  set last_out [$previous findITerm QN]
+  if {$k == 0 && [llength $apb_flops] > 0} {
+    set entry [add_lockup scan_lockup_${k}_entry [$previous findITerm CLK] $previous]
+    link $last_out [$entry findITerm D] scan_net_${k}_entry
+    set apb_order [end_off_sync [order_from [centre $previous] $apb_flops] $first_stages]
+    set previous_out [$entry findITerm Q]
+    foreach inst $apb_order {
+      link $previous_out [$inst findITerm SI] scan_net_${k}_[$inst getId]
+      set previous_out [$inst findITerm QN]
+    }
+    set exit [add_lockup scan_lockup_${k}_exit [[lindex $apb_order end] findITerm CLK] [lindex $apb_order end]]
+    link $previous_out [$exit findITerm D] scan_net_${k}_exit
+    set last_out [$exit findITerm Q]
+    puts "scan: chain $k carries the pclk segment of [llength $apb_order] flops between lockup latches"
+  }
+
+  # Then chain k of each tile in spine order, and out
+  foreach tile $spine_order {
+    link $last_out [$tile findITerm "scan_in\[$k\]"] scan_net_${k}_tile_[$tile getId]
+    set last_out [$tile findITerm "scan_out\[$k\]"]
+  }
+  $last_out connect [[$block findBTerm "scan_out\[$k\]"] getNet]
+  puts "scan: chain $k, [llength $order] core flops, then [llength $spine_order] tiles"
+}
+
+# Drop tie cells and nets left with nothing to drive
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0 && ![$net isSpecial]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+save_stage 3_1_global
