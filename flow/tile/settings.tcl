@@ -1,0 +1,51 @@
+# Tile layout settings
+
+# Floorplan
+set target_utilization 0.63
+# Clock tree, hold and repair buffers expected after placement, as a share of cell area
+set growth_allowance 0.08
+set aspect_ratio 2.0
+set die_grid 2.16
+set core_margin_side 0.864
+set core_margin_south 2.16
+set core_margin_north 2.16
+
+# Macros
+set sram_master fakeram_256x128
+# Instance names: kind 0 holds keys, kind 1 values; macro index is {bank, parity}
+set key_pattern {kv_store.*g_kind\\?\[0\\?\]}
+set value_pattern {kv_store.*g_kind\\?\[1\\?\]}
+set pin_channel 12.96
+set macro_halo 1.08
+set hold_band 1.08
+set port_strip_depth 6.48
+
+# Taps
+set tap_distance 25
+
+# Pins
+set pin_layer M5
+set lane_pin_pitch 0.144
+
+# Routing
+set min_routing_layer M1
+set max_routing_layer M6
+
+# Power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+
+# Scan
+set scan_chains 16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_no_end_pattern {*sync*stage1*}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
