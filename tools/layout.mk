@@ -1,0 +1,51 @@
+# Tile layout stages
+
+PNR ?= laypnr
+FLOW_HOME ?= /opt/orfs/flow
+TILE_BUILD ?= build/kva_tile
+TILE_NETLIST ?= $(firstword $(wildcard build/syn/kva_tile/synth.v) build/pnr/standin/kva_tile.v)
+TILE_SDC ?= $(firstword $(wildcard constraints/kva_tile_func.sdc) build/pnr/kva_tile_min.sdc)
+
+TILE_FLOW := flow/tile
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow TILE_BUILD=$(TILE_BUILD) \
+	TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC)
+
+# Run one stage script; its log goes under the build folder
+define run_stage
+	@mkdir -p $(TILE_LOGS)
+	$(TILE_ENV) $(PNR) -no_init -no_splash -threads 4 -exit \
+		-log $(TILE_LOGS)/$(1).log $(TILE_FLOW)/$(1).tcl
+endef
+
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_FLOW)/1_floorplan.tcl $(TILE_FLOW)/settings.tcl flow/common/platform.tcl $(TILE_NETLIST) $(TILE_SDC)
+	$(call run_stage,1_floorplan)
+
+$(TILE_BUILD)/2_1_pdn.odb: $(TILE_FLOW)/2_1_pdn.tcl $(TILE_BUILD)/1_floorplan.odb
+	$(call run_stage,2_1_pdn)
+
+$(TILE_BUILD)/2_2_scan_swap.odb: $(TILE_FLOW)/2_2_scan_swap.tcl $(TILE_BUILD)/2_1_pdn.odb
+	$(call run_stage,2_2_scan_swap)
+
+$(TILE_BUILD)/3_1_global_place.odb: $(TILE_FLOW)/3_1_global_place.tcl $(TILE_BUILD)/2_2_scan_swap.odb
+	$(call run_stage,3_1_global_place)
+
+$(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def &: $(TILE_FLOW)/3_2_detail_place.tcl $(TILE_BUILD)/3_1_global_place.odb
+	$(call run_stage,3_2_detail_place)
+
+.PHONY: tile-floorplan tile-place tile-check-floorplan tile-image
+tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
+tile-place: $(TILE_BUILD)/3_place.def
+
+# Hold the placed tile to the floorplan and scan targets
+tile-check-floorplan: $(TILE_BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/3_place.def \
+		--settings $(TILE_FLOW)/settings.tcl \
+		--lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+# Picture of the placed tile in OpenROAD, which reads the DEF
+tile-image: $(TILE_BUILD)/3_place.def
+	@mkdir -p $(TILE_LOGS)
+	QT_QPA_PLATFORM=offscreen $(TILE_ENV) openroad -no_init -no_splash -exit \
+		-log $(TILE_LOGS)/image.log $(TILE_FLOW)/image.tcl
