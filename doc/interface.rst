@@ -36,7 +36,9 @@ port                dir    bits   meaning
 ==================  =====  =====  ==============================================
 
 Read requests for a user are issued in address order, at most eight bursts
-outstanding. Data returns in order, as AXI4 requires for one ID. The manager
+outstanding, and run ahead for at most two users: the one filling a bank and
+the next, waiting for its bank. ``axi_rready`` falls one beat early at a
+user's end, which costs one cycle. Data returns in order, as AXI4 requires for one ID. The manager
 issues a user's requests as soon as the descriptor is at the head of the
 fetch queue, even while both banks are busy, and holds ``axi_rready`` low
 until a bank is free for that user. A beat with an error response is written
@@ -67,8 +69,10 @@ candidate is dropped, and ignored on a beat without ``cand_last``. A
 
 A user ends at the candidate with ``cand_user_last``. If the number of its
 well-framed candidates differs from the descriptor's count, ``ERR.cand_count``
-is set. Well-framed candidates beyond the count are discarded. Results are
-returned, in order, for the well-framed candidates up to the count.
+is set, and it is set as soon as a well-framed candidate beyond the count
+arrives. Well-framed candidates beyond the count are discarded. Results are
+returned, in order, for the well-framed candidates up to the count. A user
+whose count is reached closes its last microbatch at once.
 
 Result stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,9 +90,12 @@ port                   dir    bits   meaning
 
 Within a head's 256 bits, result element ``i`` lies in bits ``16i+15:16i``,
 as in the query. ``res_user_last`` marks the last result returned for the
-user: the count-th, or the last well-framed candidate's if fewer came. A user
-whose candidates were all dropped returns no result and no
-``res_user_last``. Results leave in candidate order. ``res_valid`` stays high and the beat
+user: the count-th, or the last well-framed candidate's if fewer came. If
+the user's last candidate is dropped, the result before it carries
+``res_user_last`` only if its microbatch had not started when the drop was
+seen, and otherwise no result carries it. A user whose candidates were all
+dropped returns no result and no ``res_user_last``. ``DONE`` and ``USERS``
+count every user when its bank is released, also in these cases. Results leave in candidate order. ``res_valid`` stays high and the beat
 stays unchanged until ``res_ready`` is seen. A stall of any length loses
 nothing, because a microbatch starts only with room for its results.
 
@@ -129,7 +136,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reads of undefined bits return
-0, writes to them are ignored. An access to an undefined address completes with
+0, writes to them and to read-only registers are ignored and end without
+``apb_pslverr``. Reads of ``DESC_PUSH`` return 0. An address whose bits 1:0
+are not 0 is undefined. An access to an undefined address completes with
 ``apb_pslverr`` and has no effect. ``ID`` and ``IRQ_EN`` lie in the ``pclk``
 domain; every other register lies in the core domain and is reached through a handshake,
 which adds wait states. An access to a core register while the core is in reset
@@ -140,7 +149,9 @@ address     name            access  fields
 ==========  ==============  ======  ==============================================
 0x000       ``ID``          RO      [31:16] 0x4B56, [15:8] version 1, [1:0]
                                     ``LANES``
-0x004       ``STATUS``      RO      [0] busy, [1] queue full, [4:2] queue level
+0x004       ``STATUS``      RO      [0] busy (anything queued, fetching, staged,
+                                    in flight or not yet sent), [1] queue full,
+                                    [4:2] queue level
                                     (0 to 4), [8] bank 0 owned, [9] bank 1 owned
 0x008       ``ERR``         RW1C    [0] desc_align, [1] desc_range, [2] axi_resp,
                                     [3] cand_frame, [4] cand_count,
@@ -208,7 +219,11 @@ no transfer until the tiles have left reset, at most 12 cycles after
 ``apb_pslverr``. If the APB side had a request outstanding when ``rst_n``
 fell, that request is dropped, the core side holds its reset indication until
 the APB side has acknowledged it and withdrawn the request, and the access
-ends with ``apb_pslverr`` and has no effect.
+ends with ``apb_pslverr``. A push or register write then has no effect, since
+the reset clears what it wrote. A ``BIAS`` write whose request reached the core
+just before ``rst_n`` fell may have been applied, because the tables keep
+their contents; writing the entry again is harmless. After ``rst_n`` rises, a
+core access waits until the reset acknowledge has completed.
 
 ``presetn`` low alone: the APB side returns to idle and ``IRQ_EN`` clears.
 The core goes on with the queued users. A handshake that the reset abandoned

@@ -30,7 +30,7 @@ then one more token, the lane's own candidate key and value. For every token
 ``t`` a lane computes
 
 * the score ``s = q . k_t + bias[bucket(n - t)]``,
-* the weight ``w = hswish(s) / n``,
+* the weight ``w = silu(s) / n``,
 * and adds ``w * v_t`` to sixteen accumulators.
 
 After the own token (``t = n``, distance 0) the accumulators are converted to
@@ -92,13 +92,20 @@ by ``Emax - 150``, saturated to the range ``[-8192, 8191]`` (``-32.0`` to
 SiLU
 ~~~~
 
-SiLU is approximated by the hard swish ``z * clamp(z + 3, 0, 6) / 6``. With
-``c = clamp(z + 768, 0, 1536)`` (unsigned, 11 bits) the weight before scaling is
+SiLU is approximated as ``z`` times the hard sigmoid
+``clamp(5z/32 + 1/2, 0, 1)``. Its largest error against ``z * sigmoid(z)`` is
+0.139, slightly less than the 0.142 of the hard swish, and it needs one
+multiplication instead of three. With
 
-``h = (z * c * 10923) >>> 24``
+``g = clamp(((5 * z) >>> 5) + 128, 0, 256)``
 
-an arithmetic shift of the exact 39-bit product. ``h`` lies in ``[-97, 8191]``
-and is carried in 15 bits.
+(unsigned, 9 bits, 8 fraction bits) the weight before scaling is
+
+``h = (z * g) >>> 8``
+
+where ``>>>`` is an arithmetic shift that rounds toward minus infinity. For
+``z >= 820`` the weight is ``z`` exactly and for ``z <= -819`` it is 0.
+``h`` lies in ``[-103, 8191]`` and is carried in 14 bits.
 
 Scaling and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,8 +113,8 @@ Scaling and accumulation
 ``mb_recip`` is the BF16 value of ``1/n`` rounded to nearest, ties to even,
 with exponent field ``er`` and fraction ``rf``. For every token
 
-* ``W = h * {1, rf}`` (signed, 23 bits),
-* ``P = W * {ev != 0, vf}`` (signed, 27 bits), with the value's sign applied,
+* ``W = h * {1, rf}`` (signed, 22 bits),
+* ``P = W * {ev != 0, vf}`` (signed, 26 bits), with the value's sign applied,
 * ``sh = er + max(ev, 1) - 128``,
 * the increment is ``P << sh`` for ``sh >= 0`` and ``P >>> -sh`` (rounding
   toward minus infinity) otherwise,
@@ -226,12 +233,19 @@ pipeline.
 Top datapath
 ------------
 
-A fetch beat goes from the AXI4 port register through two registers of the
-through-bus, a column tap and the tile's input register, and is written as two
-halves. Its first half reaches the SRAM of the farthest tile seven cycles
-after the handshake and its second half eight cycles after, which is the fill
-latency that the scheduler adds before it calls a bank full. A start is
-delayed equally to every column, so all tiles start in the same cycle.
+A fetch beat goes from the AXI4 port register onto the through-bus, whose
+west register feeds columns 0 and 1 and whose east register feeds columns 2
+and 3. A branch register at each column sends the beat to its tile as two
+halves on consecutive cycles, and the tile registers each half and writes it
+into its SRAMs. The second half reaches the farthest tile's SRAMs at the sixth
+clock edge after the read handshake (the fifth for columns 0 and 1), so the
+scheduler calls a bank full six cycles after its last beat's handshake.
+
+Starts, candidate halves and bias writes share one path to the tiles: a
+register in the scheduler, the west through-bus register, then a pad register
+for the near columns or the east register for the far ones, and the column
+tap. Every tile sees ``mb_start`` in the same cycle, three cycles after the
+scheduler decides the start.
 
 Results are captured from all eight tiles in the same cycle, lane by lane,
 into a holding register for each lane at each column tap. The westward chain

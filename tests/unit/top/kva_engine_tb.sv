@@ -577,6 +577,17 @@ module kva_engine_tb;
     end
   end
 
+  // Start times at the tile pins
+  longint start_times [$];
+  int start_count = 0;
+
+  always @(posedge clk) begin
+    if (u_engine.core_rst_n && u_engine.tile_mb_start[0]) begin
+      start_times.push_back(now);
+      start_count++;
+    end
+  end
+
   // Scenario coverage; each must be seen at least once
   int credit_blocked = 0;
   int gap_blocked = 0;
@@ -718,6 +729,42 @@ module kva_engine_tb;
     if (irq) begin
       $display("ERROR: irq high after DONE cleared");
       errors++;
+    end
+
+    // Sustained full-length users: fetch of the next user hides behind compute
+    $display("[tb] sustained n = 512, 8 candidates per user, memory latency 150");
+    begin
+      longint first;
+      longint last;
+      int starts_before;
+      int batches;
+      int bound;
+      axi_latency = 150;
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      res_ready_percent = 100;
+      cand_valid_percent = 100;
+      starts_before = start_count;
+      for (int user = 0; user < 5; user++) begin
+        run_user(512, 8, good_frames(8), 1'b0);
+      end
+      wait_idle(60000);
+      batches = (8 + LANES - 1) / LANES;
+      first = start_times[starts_before + 2 * batches];
+      last = start_times[starts_before + 4 * batches];
+      bound = (batches * 513 > 2048) ? batches * 513 : 2048;
+      $display("[tb] cycles per user in steady state: %0d (compute %0d, fetch 2048 beats)", (last - first) / 2,
+               batches * 513);
+      checks++;
+      if (start_count != starts_before + 5 * batches || (last - first) / 2 > bound + 40) begin
+        $display("ERROR: steady state slower than compute or fetch by more than 40 cycles a user");
+        errors++;
+      end
+      ar_ready_percent = 70;
+      r_valid_percent = 85;
+      res_ready_percent = 70;
+      cand_valid_percent = 80;
+      axi_latency = 12;
     end
 
     // Short histories with a slow sink and a slow memory

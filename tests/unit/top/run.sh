@@ -1,12 +1,18 @@
 #!/bin/bash
 # Build and run the engine unit bench with the behavioural tile stand-in.
 # Usage: run.sh [SEED] ; set TOP_OVERRIDE to a folder whose files replace
-# rtl/top files of the same name (used to show the bench failing).
+# rtl/top files of the same name (used to show the bench failing), and
+# ASSERT=0 to leave out the RTL assertions so the bench's own checks decide.
+# PACKAGE names another kva_pkg file, for a different LANES.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=${1:-1}
-standin=$root/build/top/kva_tile_standin.sv
+standin=$root/tests/unit/top/kva_tile_standin.sv
 work=$root/build/top/unit${TOP_OVERRIDE:+_override}
+package=${PACKAGE:-$root/rtl/kva_pkg.sv}
+if [ -n "${PACKAGE:-}" ]; then
+  work=${work}_$(basename "$(dirname "$PACKAGE")")
+fi
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 if [ ! -f "$standin" ]; then
@@ -14,6 +20,19 @@ if [ ! -f "$standin" ]; then
   echo "0 passed, 1 failed"
   exit 1
 fi
+
+# Reciprocal unit first: every history length
+echo "building the reciprocal bench"
+mkdir -p "$root/build/top/recip"
+verilator --binary --timing --assert -Wno-fatal --top-module kva_recip_tb -Mdir "$root/build/top/recip/obj" \
+  "$root/rtl/top/kva_recip.sv" "$root/tests/unit/top/kva_recip_tb.sv" > "$root/build/top/recip/build.log" 2>&1
+if [ $? -ne 0 ] || ! "$root/build/top/recip/obj/Vkva_recip_tb" > "$root/build/top/recip/run.log" 2>&1 \
+   || ! grep -q "^[0-9]* passed, 0 failed" "$root/build/top/recip/run.log"; then
+  grep -E "ERROR|passed" "$root/build/top/recip/run.log" | head -20
+  echo "FAIL: reciprocal bench"
+  exit 1
+fi
+grep -E "^\[recip\]|passed" "$root/build/top/recip/run.log"
 
 top_files=()
 for file in "$root"/rtl/top/*.sv; do
@@ -26,11 +45,16 @@ for file in "$root"/rtl/top/*.sv; do
   fi
 done
 
+assert_option=--assert
+if [ "${ASSERT:-1}" = "0" ]; then
+  assert_option=--no-assert
+  work=${work}_noassert
+fi
 echo "building in $work"
 mkdir -p "$work"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+verilator --binary --timing $assert_option -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   --timescale 1ps/1ps --top-module kva_engine_tb -Mdir "$work/obj" \
-  "$root/rtl/kva_pkg.sv" "$root"/rtl/common/*.sv "$cells" "$standin" "${top_files[@]}" \
+  "$package" "$root"/rtl/common/*.sv "$cells" "$standin" "${top_files[@]}" \
   "$root/tests/unit/top/kva_engine_tb.sv" > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$work/build.log"
