@@ -121,11 +121,11 @@ def score(query, key, bias_word, stats=None):
     return z
 
 
-# Hard swish
+# SiLU as z times a hard sigmoid of slope 5/32
 
-def hswish(z):
-    c = min(max(z + 768, 0), 1536)
-    return (z * c * 10923) >> 24
+def silu(z):
+    gate = min(max(((5 * z) >> 5) + 128, 0), 256)
+    return (z * gate) >> 8
 
 
 # Reciprocal of the history length
@@ -219,7 +219,7 @@ def head_result(query, keys, values, bias_table, stats=None):
     accumulators = [0] * ELEMENTS
     for t in range(n + 1):
         z = score(query, keys[t], bias_table[bucket(n - t)], stats)
-        h = hswish(z)
+        h = silu(z)
         if h < 0:
             count(stats, "h_negative")
         for i in range(ELEMENTS):

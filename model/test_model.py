@@ -88,19 +88,22 @@ check("score, BF16 NaN is zero", m.score([0xFF81] * 16, key, 0xFF80), 0)
 check("score, bias 3.0", m.score(zeros16(), zeros16(), 0x4040), 768)
 check("score, all zero", m.score(zeros16(), zeros16(), 0x0000), 0)
 
-# Hard swish
-# z = -384 (-1.5): c = 384, -384 * 384 * 10923 = -1610661888, / 2^24 = -96.0002
-check("hswish(-1.5)", m.hswish(-384), -97)
-check("hswish(0)", m.hswish(0), 0)
-# z = 768 (3.0): 768 * 1536 * 10923 = 12885295104, / 2^24 = 768.02
-check("hswish(3.0)", m.hswish(768), 768)
-# z = 8189 (31.99): 8189 * 1536 * 10923 = 137392814592, / 2^24 = 8189.25
-check("hswish(31.99)", m.hswish(8189), 8189)
-check("hswish(31.996)", m.hswish(8191), 8191)
-check("hswish(-3.0)", m.hswish(-768), 0)
-check("hswish(-32.0)", m.hswish(-8192), 0)
-# z = -1: -767 * 10923 = -8377941, the floor gives -1
-check("hswish(-1/256)", m.hswish(-1), -1)
+# SiLU
+# z = -410 (-1.60): 5 * -410 = -2050, >>> 5 = -65, g = 63, -410 * 63 = -25830, >>> 8 = -101
+check("silu(-1.60)", m.silu(-410), -101)
+check("silu(0)", m.silu(0), 0)
+# z = 256 (1.0): 1280 >>> 5 = 40, g = 168, 256 * 168 >>> 8 = 168 (0.65625)
+check("silu(1.0)", m.silu(256), 168)
+# z = 819: 4095 >>> 5 = 127, g = 255, 819 * 255 = 208845, >>> 8 = 815
+check("silu(3.199)", m.silu(819), 815)
+# z = 820: 4100 >>> 5 = 128, g = 256, so h = z
+check("silu(3.203)", m.silu(820), 820)
+check("silu(31.996)", m.silu(8191), 8191)
+# z = -819: -4095 >>> 5 = -128, g = 0
+check("silu(-3.199)", m.silu(-819), 0)
+check("silu(-32.0)", m.silu(-8192), 0)
+# z = -1: -5 >>> 5 = -1, g = 127, -127 >>> 8 = -1
+check("silu(-1/256)", m.silu(-1), -1)
 
 # BF16 reciprocal
 check("1/1", m.bf16_reciprocal(1), 0x3F80)
@@ -161,29 +164,30 @@ check("bf16 of 2^39 - 1", m.accumulator_to_bf16((1 << 39) - 1), 0x4700)
 
 # One head worked through
 # n = 1, value element 0 is 1.0 for both tokens, keys and query are zero
-# token 0: d = 1, bias[1] = 3.0, z = 768, h = 768, increment 3 * 2^24
-# own token: d = 0, bias[0] = 0, h = 0, so element 0 is 3.0 (0x4040)
+# token 0: d = 1, bias[1] = 4.0, z = 1024, h = 1024, increment 4 * 2^24
+# own token: d = 0, bias[0] = 0, h = 0, so element 0 is 4.0 (0x4080)
 bias_table = [0] * 64
-bias_table[1] = 0x4040
+bias_table[1] = 0x4080
 value_row = zeros16()
 value_row[0] = 0x38
 result = m.head_result(zeros16(), [zeros16(), zeros16()], [value_row, value_row], bias_table)
-check("head n = 1", result, [0x4040] + [0] * 15)
+check("head n = 1", result, [0x4080] + [0] * 15)
 
-# n = 2 with the own token adding -1.5 * 0.5 * 2.0 = -1.5 to element 3
-# token 0: d = 2, bias[2] = 0 so z = 0; token 1: d = 1, bias[1] = 3.0,
-# 3.0 * 0.5 * 1.0 = 1.5 into element 3; own: bias[0] = -1.5, h = -97,
-# W = -97 * 128, P = W * 8 (value 2.0, 0x40, E 8), sh = 126 + 8 - 128 = 6
-# so -97 * 128 * 8 * 64 = -6356992 in 2^-24 units, total 25165824 - 6356992
+# n = 2 with a negative own weight in element 3
+# token 0: d = 2, bias[2] = 0 so z = 0; token 1: d = 1, bias[1] = 4.0,
+# 4.0 * 0.5 * 1.0 = 2.0 into element 3 (33554432 in 2^-24 units)
+# own: bias[0] = -1.5, z = -384, g = 128 - 60 = 68, h = -26112 >>> 8 = -102,
+# W = -102 * 128, P = W * 8 (value 2.0, 0x40, E 8), sh = 126 + 8 - 128 = 6
+# so -102 * 128 * 8 * 64 = -6684672, total 26869760 (1.6015625, 0x3FCD)
 bias_table = [0] * 64
-bias_table[1] = 0x4040
+bias_table[1] = 0x4080
 bias_table[0] = 0xBFC0
 values = [zeros16(), zeros16(), zeros16()]
 values[1][3] = 0x38
 values[2][3] = 0x40
 result = m.head_result(zeros16(), [zeros16()] * 3, values, bias_table)
-check("head n = 2 with negative own weight", result[3], m.accumulator_to_bf16(25165824 - 6356992))
-check("head n = 2 value", result[3], 0x3F90)
+check("head n = 2 with negative own weight", result[3], m.accumulator_to_bf16(33554432 - 6684672))
+check("head n = 2 value", result[3], 0x3FCD)
 
 # History record layout
 # beat b of head h, pair p lies at word base / 64 + 8 p + h
@@ -251,7 +255,7 @@ def engine_candidate(value_element, user_last=False, last_at=8):
 
 tables = [[0] * 64 for _ in range(8)]
 for table in tables:
-    table[0] = 0x4040
+    table[0] = 0x4080
 descriptors = [(0x0000, 1, 1), (0x1040, 1, 1), (0x1000, 2, 3), (0x2000, 3, 1)]
 stream = (engine_candidate(0x38, user_last=True)
           + engine_candidate(0x38) + engine_candidate(0x40, user_last=True)
@@ -263,13 +267,14 @@ check("engine errors", errors, {"desc_align", "cand_count"})
 check("engine res_last", [last for _, last, _ in beats], [False, False, False, True] * 4)
 check("engine res_user_last", [user_last for _, _, user_last in beats],
       [False] * 3 + [True] + [False] * 7 + [True] + [False] * 3 + [True])
-# own token only with n = 1: bias[0] = 3.0, h = 768, 1/n = 1, value 1.0: 3.0
-check("engine head 0 element 0", beats[0][0] & 0xFFFF, 0x4040)
-check("engine head 1 element 0", (beats[0][0] >> 256) & 0xFFFF, 0x4040)
-# n = 2: weight 1/2, value 2.0: 3.0 for the second candidate of user 2
-check("engine second user value", beats[11][0] >> 256 & 0xFFFF, 0x4040)
-# n = 3, extra candidate (value 2.0) discarded: 3.0 * 0x3EAB * 1.0 = 1.002 gives 1.0
-check("engine discarded extra", beats[15][0] & 0xFFFF, 0x3F80)
+# own token only with n = 1: bias[0] = 4.0, h = 1024, 1/n = 1, value 1.0: 4.0
+check("engine head 0 element 0", beats[0][0] & 0xFFFF, 0x4080)
+check("engine head 1 element 0", (beats[0][0] >> 256) & 0xFFFF, 0x4080)
+# n = 2: weight 1/2, value 2.0: 4.0 for the second candidate of user 2
+check("engine second user value", beats[11][0] >> 256 & 0xFFFF, 0x4080)
+# n = 3, extra candidate (value 2.0) discarded: h = 1024, W = 1024 * 171 (0x3EAB),
+# value 1.0, sh = 125 + 7 - 128 = 4: 22413312 in 2^-24 units, 1.3359375 (0x3FAB)
+check("engine discarded extra", beats[15][0] & 0xFFFF, 0x3FAB)
 
 
 # Random cross-checks against exact rational arithmetic
@@ -357,13 +362,20 @@ for trial in range(20000):
 check("output conversion against float64 rounding", mismatches, 0)
 
 mismatches = 0
+lowest = 0
 for z in range(m.Z_MIN, m.Z_MAX + 1):
-    exact = Fraction(z * min(max(z + 768, 0), 1536), 1536)
-    h = m.hswish(z)
-    # 10923 / 2^16 is 1/6 plus 2^-15, so the floor may land just past one step
-    if not (exact - Fraction(101, 100) <= h <= exact + Fraction(1, 2)):
+    gate = min(max(Fraction(5 * z, 32) + 128, 0), 256)
+    exact = Fraction(z) * gate / 256
+    h = m.silu(z)
+    lowest = min(lowest, h)
+    # The gate's floor costs at most one step of g (|z| / 256 of h, upward for negative z)
+    # and the last shift less than one step of h, downward
+    low = exact - 1 - (Fraction(z, 256) if z > 0 else 0)
+    high = exact + (Fraction(-z, 256) if z < 0 else 0)
+    if not (low < h <= high):
         mismatches += 1
-check("hswish within one step of z * clamp(z + 3, 0, 6) / 6", mismatches, 0)
+check("silu within one gate step of z * clamp(5z/32 + 1/2, 0, 1)", mismatches, 0)
+check("silu lowest value", lowest, -103)
 
 total = results["passed"] + results["failed"]
 print(f"{results['passed']} passed, {results['failed']} failed")

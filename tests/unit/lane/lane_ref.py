@@ -68,11 +68,11 @@ def score(query, key, bias, product_offset):
     return max(-8192, min(8191, z))
 
 
-# Hard swish weight before scaling
-def hswish(z):
-    c = max(0, min(1536, z + 768))
-    h = asr(z * c * 10923, 24)
-    assert -97 <= h <= 8191
+# SiLU weight before scaling
+def silu(z):
+    gate = max(0, min(256, asr(5 * z, 5) + 128))
+    h = asr(z * gate, 8)
+    assert -103 <= h <= 8191
     return h
 
 
@@ -142,7 +142,7 @@ def lane_results(tokens, product_offset, stats, trace):
         if not (t["valid"] and t["active"]):
             continue
         z = score(t["query"], t["key"], t["bias"], product_offset)
-        h = hswish(z)
+        h = silu(z)
         _, _, rf = bf16_fields(t["recip"])
         w = h * ((1 << 7) | rf)
         assert -(1 << 22) <= w < (1 << 22)
@@ -275,7 +275,7 @@ def self_check():
     assert to_bf16((1 << 39) - 1) == 0x4700
     assert to_bf16(0x181 << 16) == 0x3FC0
     assert to_bf16(0x183 << 16) == 0x3FC2
-    assert hswish(8191) == 8191 and hswish(-768) == 0 and hswish(-384) == -97
+    assert silu(8191) == 8191 and silu(-819) == 0 and silu(-410) == -101
     for n in range(1, 513):
         _, er, _ = bf16_fields(recip_bf16(n))
         assert 118 <= er <= 127

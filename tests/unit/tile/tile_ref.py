@@ -60,8 +60,8 @@ def score(query, key, bias):
 
 
 def weight(z):
-    c = max(0, min(1536, z + 768))
-    return (z * c * 10923) >> 24
+    gate = max(0, min(256, ((5 * z) >> 5) + 128))
+    return (z * gate) >> 8
 
 
 def accumulate(accumulator, h, recip, value):
