@@ -103,9 +103,9 @@ module kva_cand_stage
   end
 
   // Only lanes that exist are written
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid |-> (stage_lane < 2'(LANES)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !stage_valid || (stage_lane < 2'(LANES)));
 
   // Never overwrite a buffer that a microbatch in flight still reads
-  assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid && buffer_busy[stage_buffer]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_valid && buffer_busy[stage_buffer]));
 
 endmodule

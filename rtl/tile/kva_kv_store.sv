@@ -97,7 +97,7 @@ module kva_kv_store (
       assign register_row[macro] = read_register;
 
       // A macro is never read and written in one cycle
-      assert property (@(posedge clk) disable iff (!rst_n) !(macro_read[macro] && macro_write[macro]));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(macro_read[macro] && macro_write[macro]));
     end
 
     // Track which macro drives the read register stage
@@ -124,6 +124,6 @@ module kva_kv_store (
   assign value_row = history_row[1];
 
   // Never fill a bank that a microbatch is reading
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill_valid && bank_busy[fill_bank]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_valid && bank_busy[fill_bank]));
 
 endmodule

@@ -285,21 +285,21 @@ module kva_tile_ctrl
   end
 
   // Starts keep the top's rules
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !slot_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> (start_length >= 10'd1) && (start_length <= 10'(MAX_LENGTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> ((start_lanes >> LANES) == 3'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || (!slot_busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || ((start_length >= 10'd1) && (start_length <= 10'(MAX_LENGTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || (((start_lanes >> LANES) == 3'd0)));
 
   // At most one lane leaves per cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(result_take));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (result_take & (result_take - 1'b1)) == '0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     // The lane answers exactly its pipeline depth after its own token
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       lane_result_valid[lane] == $past(token_own && token_active[lane], LANE_VALUE_DELAY + LANE_OUTPUT_DELAY));
 
     // Lane j leaves in slot start + n + RESULT_DELAY + j, which is
     // RESULT_DELAY - 1 + j cycles after its own token slot
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (res_valid && (res_lane == 2'(lane))) == $past(slot_own && start_lanes[lane], RESULT_DELAY - 1 + lane));
   end
 

@@ -114,6 +114,14 @@ module kva_axi_reader (
   always_ff @(posedge clk) begin
     if (issue) begin
       araddr <= {issue_page, 12'h000};
+    end
+  end
+
+  // Burst length is a control output, so it leaves reset known
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arlen <= 8'd0;
+    end else if (issue) begin
       if (issue_beats >= 12'd64) begin
         arlen <= 8'd63;
       end else begin

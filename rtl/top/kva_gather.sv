@@ -189,7 +189,7 @@ module kva_gather
           end
         end
 
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           !(control_valid[2] && (control_lane[2] == 2'(lane))) || (fresh && !capture));
 
         kva_gated_reg #(.WIDTH(256)) u_hold (
@@ -305,11 +305,15 @@ module kva_gather
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
+      res_last <= 1'b0;
+      res_user_last <= 1'b0;
       beat_free <= 1'b0;
       user_sent <= 1'b0;
     end else begin
       if (output_load) begin
         res_valid <= 1'b1;
+        res_last <= (read_beat == 2'd3);
+        res_user_last <= (read_beat == 2'd3) && slot_user_last[read_slot];
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
@@ -318,23 +322,22 @@ module kva_gather
     end
   end
 
+  // Result data needs no reset: res_valid qualifies it
   always_ff @(posedge clk) begin
     if (output_load) begin
       res_data <= {buffer_half[read_slot][read_beat][1], buffer_half[read_slot][read_beat][0]};
-      res_last <= (read_beat == 2'd3);
-      res_user_last <= (read_beat == 2'd3) && slot_user_last[read_slot];
     end
   end
 
   assign active = (command_fill != 3'd0) || draining || (used_slots != '0) || res_valid;
 
   // Lanes are loaded only when the chain has emptied
-  assert property (@(posedge clk) disable iff (!rst_n) !control_valid[2] || !chain_valid[1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !control_valid[2] || !chain_valid[1]);
 
   // The output buffer never takes more candidates than it holds
-  assert property (@(posedge clk) disable iff (!rst_n) used_slots <= (SLOT_BITS+1)'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) used_slots <= (SLOT_BITS+1)'(SLOTS));
 
   // Commands never outrun the queue
-  assert property (@(posedge clk) disable iff (!rst_n) !command_valid || (command_fill < 3'(COMMANDS)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !command_valid || (command_fill < 3'(COMMANDS)));
 
 endmodule
