@@ -58,7 +58,9 @@
       "tb/kva_engine_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -69,11 +71,13 @@
       "+test=reset_apb",
       "+test=bias",
       "+test=errors",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=7 +pclk_ns=10.003",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/kva_model.py",
   "macros": [
     "fakeram_256x128",
     "kva_tile"

@@ -46,7 +46,9 @@
       "tb/kva_engine_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.gen_tile[0].u_tile",
     "plusargs": [
@@ -58,11 +60,13 @@
       "+test=reset_apb",
       "+test=bias",
       "+test=errors",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=7 +pclk_ns=10.003",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/kva_model.py",
   "macros": [
     "fakeram_256x128"
   ],

@@ -49,7 +49,7 @@ key, value     FP8 E4M3 (1 sign, 4 exponent, 3 fraction bits, bias 7)
 bias entry     BF16
 ``1/n``        BF16, ``mb_recip``
 score ``z``    signed 14-bit fixed point, 8 fraction bits, saturated
-weight ``h``   signed 15-bit fixed point, 8 fraction bits
+weight ``h``   signed 14-bit fixed point, 8 fraction bits
 accumulator    signed 40-bit fixed point, 24 fraction bits, saturated
 result         BF16
 =============  ==================================================================

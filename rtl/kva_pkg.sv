@@ -13,7 +13,7 @@ package kva_pkg;
 
   // Lane pipeline, set by the lane's own stage count
   localparam int LANE_VALUE_DELAY = 11;
-  localparam int LANE_OUTPUT_DELAY = 6;
+  localparam int LANE_OUTPUT_DELAY = 7;
 
   // Core reset pipeline to every tile
   localparam int RESET_DEPTH = 4;

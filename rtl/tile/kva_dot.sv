@@ -16,14 +16,36 @@ module kva_dot #(
 );
 
   localparam int TERMS = 17;
-  localparam int STAGES = 7;
+  localparam int STAGES = 6;
+  localparam int GROUPS = 5;
 
   // The product mantissa carries ten fraction bits against the bias term's seven plus three
   localparam int PRODUCT_EXPONENT_OFFSET = 10;
 
-  // Keep the larger of two exponents
-  function automatic logic [8:0] larger(input logic [8:0] a, input logic [8:0] b);
-    larger = (a > b) ? a : b;
+  // Keep the largest of five exponents; the first of equal ones wins
+  function automatic logic [8:0] largest(input logic [8:0] x [5]);
+    logic win;
+    largest = '0;
+    for (int a = 0; a < 5; a++) begin
+      win = 1'b1;
+      for (int b = 0; b < 5; b++) begin
+        if (b < a) begin
+          win = win && (x[a] > x[b]);
+        end else if (b > a) begin
+          win = win && (x[a] >= x[b]);
+        end
+      end
+      largest = largest | ({9{win}} & x[a]);
+    end
+  endfunction
+
+  // Reduce three rows to a sum and a carry row
+  function automatic logic [41:0] compress(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    logic [20:0] sum_bits;
+    logic [20:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
+    compress = {sum_bits, carry_bits};
   endfunction
 
   // Stage valids and clocks
@@ -67,165 +89,207 @@ module kva_dot #(
   assign out_tag = tag[STAGES];
   assign out_valid = valid[STAGES];
 
-  // Decode terms
-  logic [11:0] term_mantissa [TERMS];
+  // Decode terms; each product starts as two base-4 digit multiples of
+  // the query mantissa, which the next stage adds beside the exponent tree
+  logic [6:0]  term_query [TERMS];
+  logic [3:0]  term_key [TERMS];
   logic [8:0]  term_exponent [TERMS];
   logic        term_sign [TERMS];
 
   for (genvar i = 0; i < 16; i++) begin : g_product
     logic [15:0] q;
     logic [7:0]  k;
-    logic        query_zero;
-    logic        key_zero;
-    logic [7:0]  query_mantissa;
-    logic [3:0]  key_mantissa;
+    logic        term_zero;
 
-    // Zero the operands rather than the product to keep the mask off the multiplier's output
+    // Mark a zero term by its exponent alone. A nonzero term has an
+    // exponent of at least 12, so alignment can clear the others and the
+    // multiplier needs no operand mask.
     assign q = query[16*i+15:16*i];
     assign k = key_row[8*i+7:8*i];
-    assign query_zero = (q[14:7] == 8'd0) || (q[14:7] == 8'd255);
-    assign key_zero = (k[6:0] == 7'h7F) || (k[6:0] == 7'h00);
-    assign query_mantissa = query_zero ? 8'd0 : {1'b1, q[6:0]};
-    assign key_mantissa = key_zero ? 4'd0 : {k[6:3] != 4'd0, k[2:0]};
+    assign term_zero = (q[14:7] == 8'd0) || (q[14:7] == 8'd255) || (k[6:0] == 7'h7F) || (k[6:0] == 7'h00);
 
-    assign term_mantissa[i] = query_mantissa * key_mantissa;
-    assign term_exponent[i] = (query_zero || key_zero) ? 9'd0 : 9'(q[14:7]) + 9'((k[6:3] == 4'd0) ? 4'd1 : k[6:3]) + 9'(PRODUCT_EXPONENT_OFFSET);
-    assign term_sign[i] = !(query_zero || key_zero) && (q[15] ^ k[7]);
+    assign term_query[i] = q[6:0];
+    assign term_key[i] = {k[6:3] != 4'd0, k[2:0]};
+    assign term_exponent[i] = term_zero ? 9'd0 : 9'(q[14:7]) + 9'((k[6:3] == 4'd0) ? 4'd1 : k[6:3]) + 9'(PRODUCT_EXPONENT_OFFSET);
+    assign term_sign[i] = q[15] ^ k[7];
   end
 
   // Decode bias term
   logic bias_zero;
 
   assign bias_zero = (key_bias[14:7] == 8'd0) || (key_bias[14:7] == 8'd255);
-  assign term_mantissa[16] = bias_zero ? 12'd0 : {1'b0, 1'b1, key_bias[6:0], 3'b000};
+  assign term_query[16] = key_bias[6:0];
+  assign term_key[16] = 4'd8;
   assign term_exponent[16] = bias_zero ? 9'd0 : 9'(key_bias[14:7]) + 9'd17;
-  assign term_sign[16] = !bias_zero && key_bias[15];
+  assign term_sign[16] = key_bias[15];
 
-  // Carry terms to the alignment stage
-  logic [11:0] mantissa [3][TERMS];
-  logic [8:0]  exponent [3][TERMS];
-  logic        sign [3][TERMS];
+  // Pick the multiple 0, Q, 2Q or 3Q of one key digit
+  function automatic logic [9:0] multiple(input logic [1:0] digit, input logic [7:0] base, input logic [9:0] triple);
+    case (digit)
+      2'd1: multiple = 10'(base);
+      2'd2: multiple = 10'(base) << 1;
+      2'd3: multiple = triple;
+      default: multiple = '0;
+    endcase
+  endfunction
+
+  logic [9:0] term_low [TERMS];
+  logic [9:0] term_high [TERMS];
+
+  for (genvar i = 0; i < TERMS; i++) begin : g_multiple
+    logic [7:0] base;
+    logic [9:0] triple;
+
+    assign base = {1'b1, term_query[i]};
+    assign triple = 10'(base) + (10'(base) << 1);
+    assign term_low[i] = multiple(term_key[i][1:0], base, triple);
+    assign term_high[i] = multiple(term_key[i][3:2], base, triple);
+  end
+
+  // Register the terms and the largest exponent of each group of four
+  logic [9:0]  mantissa_low [TERMS];
+  logic [9:0]  mantissa_high [TERMS];
+  logic [11:0] mantissa [TERMS];
+  logic [8:0]  exponent [TERMS];
+  logic        sign [2][TERMS];
+  logic [8:0]  group_max [GROUPS];
+  logic [8:0]  group_input [GROUPS-1][5];
+
+  for (genvar g = 0; g < GROUPS - 1; g++) begin : g_group
+    assign group_input[g] = '{term_exponent[4*g], term_exponent[4*g+1], term_exponent[4*g+2], term_exponent[4*g+3], 9'd0};
+  end
 
   always_ff @(posedge stage_clk[1]) begin
-    mantissa[0] <= term_mantissa;
-    exponent[0] <= term_exponent;
+    mantissa_low <= term_low;
+    mantissa_high <= term_high;
+    exponent <= term_exponent;
     sign[0] <= term_sign;
-  end
-
-  for (genvar s = 2; s <= 3; s++) begin : g_carry
-    always_ff @(posedge stage_clk[s]) begin
-      mantissa[s-1] <= mantissa[s-2];
-      exponent[s-1] <= exponent[s-2];
-      sign[s-1] <= sign[s-2];
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      group_max[g] <= largest(group_input[g]);
     end
+    group_max[GROUPS-1] <= term_exponent[16];
   end
 
-  // Find the largest exponent, two tree levels a stage
-  logic [8:0] level1 [9];
-  logic [8:0] level2 [5];
-  logic [8:0] level3 [3];
-  logic [8:0] level4 [2];
-  logic [8:0] exponent_max;
+  // Add the product digits, find the largest exponent and each term's distance
+  // from it, and count the negative terms
+  logic [8:0]  exponent_max;
+  logic [3:0]  distance [TERMS];
+  logic        far [TERMS];
+  logic [4:0]  negative_count;
+  logic [4:0]  count;
+  logic [8:0]  largest_exponent;
 
-  always_ff @(posedge stage_clk[1]) begin
-    for (int j = 0; j < 8; j++) begin
-      level1[j] <= larger(term_exponent[2*j], term_exponent[2*j+1]);
-    end
-    level1[8] <= term_exponent[16];
-  end
+  assign largest_exponent = largest(group_max);
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      level2[j] = larger(level1[2*j], level1[2*j+1]);
+    count = '0;
+    for (int i = 0; i < TERMS; i++) begin
+      count = count + 5'(sign[0][i]);
     end
-    level2[4] = level1[8];
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    level3[0] <= larger(level2[0], level2[1]);
-    level3[1] <= larger(level2[2], level2[3]);
-    level3[2] <= level2[4];
-  end
-
-  assign level4[0] = larger(level3[0], level3[1]);
-  assign level4[1] = level3[2];
-
-  always_ff @(posedge stage_clk[3]) begin
-    exponent_max <= larger(level4[0], level4[1]);
-  end
-
-  // Align to the largest exponent and take the one's complement of negative terms
-  logic [15:0] aligned [TERMS];
-  logic        negative [TERMS];
-  logic [5:0]  score_shift;
-
-  always_ff @(posedge stage_clk[4]) begin
+    exponent_max <= largest_exponent;
+    negative_count <= count;
     for (int i = 0; i < TERMS; i++) begin
-      logic [8:0]  distance;
+      distance[i] <= largest_exponent[3:0] - exponent[i][3:0];
+      far[i] <= (10'(exponent[i]) + 10'd16) <= 10'(largest_exponent) || exponent[i] == 9'd0;
+    end
+    for (int i = 0; i < TERMS; i++) begin
+      mantissa[i] <= 12'(mantissa_low[i]) + (12'(mantissa_high[i]) << 2);
+    end
+    sign[1] <= sign[0];
+  end
+
+  // Align to the largest exponent and take the one's complement of
+  // negative terms; the negative count supplies the missing ones. A
+  // cleared term adds all ones and its one, so its sign has no effect.
+  logic [20:0] rows [18];
+  logic [20:0] level1 [12];
+  logic [20:0] level2 [8];
+  logic [20:0] partial [8];
+  logic [5:0]  score_shift [2];
+
+  always_comb begin
+    for (int i = 0; i < TERMS; i++) begin
       logic [15:0] shifted;
-      distance = exponent_max - exponent[2][i];
-      shifted = {mantissa[2][i], 4'b0000} >> distance[3:0];
-      if (distance >= 9'd16) begin
-        shifted = 16'd0;
-      end
-      aligned[i] <= shifted ^ {16{sign[2][i]}};
-      negative[i] <= sign[2][i];
+      shifted = far[i] ? 16'd0 : {mantissa[i], 4'b0000} >> distance[i];
+      rows[i] = 21'(signed'({sign[1][i], shifted ^ {16{sign[1][i]}}}));
+    end
+    rows[17] = 21'(negative_count);
+    for (int j = 0; j < 6; j++) begin
+      {level1[2*j], level1[2*j+1]} = compress(rows[3*j], rows[3*j+1], rows[3*j+2]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      {level2[2*j], level2[2*j+1]} = compress(level1[3*j], level1[3*j+1], level1[3*j+2]);
     end
   end
 
-  // Select the score shift: S * 2^(Emax - 150), taken as (S << shift) >>> 20
-  always_ff @(posedge stage_clk[4]) begin
+  // Reduce to eight rows and select the score shift: S * 2^(Emax - 150),
+  // taken as (S << shift) >>> 20
+  always_ff @(posedge stage_clk[3]) begin
+    partial <= level2;
     if (exponent_max <= 9'd130) begin
-      score_shift <= 6'd0;
+      score_shift[0] <= 6'd0;
     end else if (exponent_max >= 9'd164) begin
-      score_shift <= 6'd34;
+      score_shift[0] <= 6'd34;
     end else begin
-      score_shift <= 6'(exponent_max - 9'd130);
+      score_shift[0] <= 6'(exponent_max - 9'd130);
     end
   end
 
-  // Sum the terms in four groups
-  localparam int GROUPS = 4;
-  localparam int GROUP_FIRST [GROUPS+1] = '{0, 5, 9, 13, 17};
+  // Reduce to a sum and a carry row and mark the sum bits that must equal
+  // the sign for the score to fit
+  logic [20:0] level3 [6];
+  logic [20:0] level4 [4];
+  logic [20:0] level5 [3];
+  logic [20:0] sum_row;
+  logic [20:0] carry_row;
+  logic [20:0] overflow_mask;
 
-  logic signed [20:0] partial [GROUPS];
-  logic [5:0]         score_shift_sum;
-
-  always_ff @(posedge stage_clk[5]) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic signed [20:0] total;
-      total = '0;
-      for (int i = GROUP_FIRST[g]; i < GROUP_FIRST[g+1]; i++) begin
-        total = total + 21'(signed'({negative[i], aligned[i]})) + 21'(negative[i]);
-      end
-      partial[g] <= total;
-    end
-    score_shift_sum <= score_shift;
+  always_comb begin
+    {level3[0], level3[1]} = compress(partial[0], partial[1], partial[2]);
+    {level3[2], level3[3]} = compress(partial[3], partial[4], partial[5]);
+    level3[4] = partial[6];
+    level3[5] = partial[7];
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    {level4[2], level4[3]} = compress(level3[3], level3[4], level3[5]);
+    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
   end
 
-  // Add the groups
+  always_ff @(posedge stage_clk[4]) begin
+    {sum_row, carry_row} <= compress(level5[0], level5[1], level5[2]);
+    score_shift[1] <= score_shift[0];
+    for (int b = 0; b < 21; b++) begin
+      overflow_mask[b] <= 7'(score_shift[0]) + 7'(b) >= 7'd33;
+    end
+  end
+
+  // Resolve the sum
   logic signed [20:0] sum;
   logic [5:0]         score_shift_final;
+  logic [20:0]        overflow_final;
 
-  always_ff @(posedge stage_clk[6]) begin
-    sum <= partial[0] + partial[1] + partial[2] + partial[3];
-    score_shift_final <= score_shift_sum;
+  always_ff @(posedge stage_clk[5]) begin
+    sum <= sum_row + carry_row;
+    score_shift_final <= score_shift[1];
+    overflow_final <= overflow_mask;
   end
 
-  // Scale and saturate the score
+  // Scale and saturate the score. The score fits when every sum bit under
+  // the mask equals the sign; at the largest shift only a zero sum fits.
   logic signed [54:0] scaled;
-  logic signed [34:0] score_wide;
+  logic               overflow;
 
   assign scaled = 55'(sum) <<< score_shift_final;
-  assign score_wide = scaled[54:20];
+  assign overflow = ((sum ^ {21{sum[20]}}) & overflow_final) != 21'd0 || (score_shift_final == 6'd34 && sum[20]);
 
-  always_ff @(posedge stage_clk[7]) begin
-    if (score_wide > 35'sd8191) begin
-      score <= 14'sd8191;
-    end else if (score_wide < -35'sd8192) begin
-      score <= -14'sd8192;
+  always_ff @(posedge stage_clk[6]) begin
+    if (overflow) begin
+      score <= sum[20] ? -14'sd8192 : 14'sd8191;
     end else begin
-      score <= score_wide[13:0];
+      score <= scaled[33:20];
     end
   end
 

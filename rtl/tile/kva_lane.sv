@@ -51,7 +51,7 @@ module kva_lane (
   // Weight
   logic                 weight_valid;
   logic [TAG_WIDTH-1:0] weight_tag;
-  logic signed [22:0]   weight;
+  logic signed [21:0]   weight;
 
   kva_silu #(
     .TAG_WIDTH(TAG_WIDTH)

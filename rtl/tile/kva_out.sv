@@ -10,78 +10,157 @@ module kva_out (
 );
 
   localparam int ELEMENTS = kva_pkg::ELEMENTS;
+  localparam int UNITS = ELEMENTS / 2;
 
-  // Stage valid and clocks
-  logic       normalize_valid;
-  logic [2:1] stage_clk;
+  // Eight converters take the lower half of the accumulators in the load
+  // cycle and the upper half from a holding register one cycle later. Loads
+  // come at least two cycles apart, so each stage serves one half a cycle.
+  // The upper half's leading sign bits are counted as it is held, which
+  // keeps the count off the select's fanout.
+  logic [2:1] step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      normalize_valid <= 1'b0;
+      step <= '0;
       result_valid <= 1'b0;
     end else begin
-      normalize_valid <= load;
-      result_valid <= normalize_valid;
+      step <= {step[1], load};
+      result_valid <= step[2];
     end
   end
 
-  kva_clock_gate u_gate_magnitude (
+  // Stage clocks
+  logic hold_clk;
+  logic magnitude_clk;
+  logic lower_clk;
+  logic upper_clk;
+
+  kva_clock_gate u_gate_hold (
     .clk(clk),
     .enable(load),
     .scan_en(scan_en),
-    .gated_clk(stage_clk[1])
+    .gated_clk(hold_clk)
   );
 
-  kva_clock_gate u_gate_round (
+  kva_clock_gate u_gate_magnitude (
     .clk(clk),
-    .enable(normalize_valid),
+    .enable(load || step[1]),
     .scan_en(scan_en),
-    .gated_clk(stage_clk[2])
+    .gated_clk(magnitude_clk)
   );
 
-  for (genvar i = 0; i < ELEMENTS; i++) begin : g_element
+  kva_clock_gate u_gate_lower (
+    .clk(clk),
+    .enable(step[1]),
+    .scan_en(scan_en),
+    .gated_clk(lower_clk)
+  );
+
+  kva_clock_gate u_gate_upper (
+    .clk(clk),
+    .enable(step[2]),
+    .scan_en(scan_en),
+    .gated_clk(upper_clk)
+  );
+
+  // Count the leading sign bits of a value, 40 for 0 and -1
+  function automatic logic [5:0] leading_signs(input logic [39:0] value);
+    logic [39:0] complement;
+    complement = value ^ {40{value[39]}};
+    leading_signs = 6'd40;
+    for (int b = 0; b < 40; b++) begin
+      if (complement[b]) begin
+        leading_signs = 6'(39 - b);
+      end
+    end
+  endfunction
+
+  for (genvar j = 0; j < UNITS; j++) begin : g_unit
+    logic [39:0]        upper_hold;
+    logic [5:0]         upper_count;
     logic signed [39:0] value;
+    logic               negative;
     logic [39:0]        absolute;
     logic [5:0]         leading;
     logic               sign;
     logic [39:0]        magnitude;
-    logic [5:0]         leading_zeros;
-    logic [39:0]        normalized;
+    logic [5:0]         count;
+    logic [40:0]        shifted;
+    logic [39:0]        below;
+    logic               sticky;
     logic               round_up;
-    logic [14:0]        packed_value;
+    logic [7:0]         exponent;
+    logic [7:0]         exponent_next;
+    logic [6:0]         fraction;
+    logic [6:0]         fraction_next;
+    logic [15:0]        converted;
+    logic [15:0]        lower;
+    logic [15:0]        upper;
 
-    // Take the magnitude and count its leading zeros
-    assign value = accumulator[40*i+39:40*i];
-    assign absolute = value[39] ? 40'(-value) : 40'(value);
+    // Hold the upper half
+    always_ff @(posedge hold_clk) begin
+      upper_hold <= accumulator[40*(j+UNITS)+39:40*(j+UNITS)];
+      upper_count <= leading_signs(accumulator[40*(j+UNITS)+39:40*(j+UNITS)]);
+    end
+
+    // Take the magnitude and count the leading sign bits in parallel. For a
+    // negative value the count of the one's complement can exceed the
+    // magnitude's leading zeros by one, which the normalize step sees in
+    // the extra top bit.
+    assign value = step[1] ? upper_hold : accumulator[40*j+39:40*j];
+    assign negative = value[39];
+    assign absolute = negative ? 40'(-value) : 40'(value);
+    assign leading = step[1] ? upper_count : leading_signs(accumulator[40*j+39:40*j]);
+
+    always_ff @(posedge magnitude_clk) begin
+      sign <= negative;
+      magnitude <= absolute;
+      count <= leading;
+    end
+
+    // Normalize. The extra top bit is set only when the magnitude is a
+    // power of two, which needs no rounding. The sticky bits come from the
+    // unshifted magnitude.
+    assign shifted = {1'b0, magnitude} << count;
 
     always_comb begin
-      leading = 6'd40;
       for (int b = 0; b < 40; b++) begin
-        if (absolute[b]) begin
-          leading = 6'(39 - b);
-        end
+        below[b] = 7'(b) + 7'(count) <= 7'd30;
       end
     end
 
-    always_ff @(posedge stage_clk[1]) begin
-      sign <= value[39];
-      magnitude <= absolute;
-      leading_zeros <= leading;
-    end
+    assign sticky = (magnitude & below) != 40'd0;
 
-    // Normalize and round to nearest even; a carry out of the fraction
-    // steps the exponent
-    assign normalized = magnitude << leading_zeros;
-    assign round_up = normalized[31] && (normalized[32] || (normalized[30:0] != 31'd0));
-    assign packed_value = {8'(8'd142 - 8'(leading_zeros)), normalized[38:32]} + 15'(round_up);
+    // Round to nearest even. Both exponents come from the count alone and
+    // the fraction increment runs beside the round decision, so only a
+    // select follows it. A carry out of the fraction and a power of two
+    // (extra top bit, never rounded) both take the next exponent.
+    assign round_up = shifted[31] && (shifted[32] || sticky);
+    assign exponent = 8'(8'd142 - 8'(count));
+    assign exponent_next = 8'(8'd143 - 8'(count));
+    assign fraction = shifted[38:32];
+    assign fraction_next = fraction + 7'd1;
 
-    always_ff @(posedge stage_clk[2]) begin
-      if (leading_zeros == 6'd40) begin
-        result_data[16*i+15:16*i] <= 16'h0000;
+    always_comb begin
+      if (count == 6'd40 && !sign) begin
+        converted = 16'h0000;
+      end else if (round_up) begin
+        converted = {sign, (fraction == 7'h7F) ? exponent_next : exponent, fraction_next};
       end else begin
-        result_data[16*i+15:16*i] <= {sign, packed_value};
+        converted = {sign, shifted[40] ? exponent_next : exponent, fraction};
       end
     end
+
+    always_ff @(posedge lower_clk) begin
+      lower <= converted;
+    end
+
+    always_ff @(posedge upper_clk) begin
+      upper <= converted;
+    end
+
+    assign result_data[16*j+15:16*j] = lower;
+    assign result_data[16*(j+UNITS)+15:16*(j+UNITS)] = upper;
   end
 
 endmodule

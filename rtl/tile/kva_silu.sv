@@ -1,4 +1,4 @@
-// Lane hard swish and 1/n scaling
+// Lane SiLU weight and 1/n scaling
 module kva_silu #(
   parameter int TAG_WIDTH = 1
 ) (
@@ -11,10 +11,35 @@ module kva_silu #(
   input  logic [6:0]           fraction,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
-  output logic signed [22:0]   weight
+  output logic signed [21:0]   weight
 );
 
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
+
+  // Reduce three rows to a sum and a carry row
+  function automatic logic [43:0] compress(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [21:0] sum_bits;
+    logic [21:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
+    compress = {sum_bits, carry_bits};
+  endfunction
+
+  // Reduce eight rows to two
+  function automatic logic [43:0] reduce(input logic [21:0] rows [8]);
+    logic [21:0] level1 [6];
+    logic [21:0] level2 [4];
+    logic [21:0] level3 [3];
+    {level1[0], level1[1]} = compress(rows[0], rows[1], rows[2]);
+    {level1[2], level1[3]} = compress(rows[3], rows[4], rows[5]);
+    level1[4] = rows[6];
+    level1[5] = rows[7];
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    reduce = compress(level3[0], level3[1], level3[2]);
+  endfunction
 
   // Stage valids and clocks
   logic [STAGES:1] valid;
@@ -45,7 +70,7 @@ module kva_silu #(
 
   // Tag and fraction delay lines
   logic [TAG_WIDTH-1:0] tag [STAGES+1];
-  logic [6:0]           fraction_stage [STAGES];
+  logic [6:0]           fraction_stage [4];
 
   assign tag[0] = in_tag;
   assign fraction_stage[0] = fraction;
@@ -56,7 +81,7 @@ module kva_silu #(
     end
   end
 
-  for (genvar s = 1; s < STAGES; s++) begin : g_fraction
+  for (genvar s = 1; s < 4; s++) begin : g_fraction
     always_ff @(posedge stage_clk[s]) begin
       fraction_stage[s] <= fraction_stage[s-1];
     end
@@ -65,89 +90,78 @@ module kva_silu #(
   assign out_tag = tag[STAGES];
   assign out_valid = valid[STAGES];
 
-  // Split the score range. Above 767 the clamp gives c = 1536 and, because
-  // 1536 * 10923 = 2^24 + 512, h equals z exactly; below -767 c and h are 0.
-  // Only -768 < z < 768 needs the product, and z * (z + 768) is formed as
-  // z * z + 768 * z so that no adder precedes the multiplier.
-  logic signed [10:0] middle;
-  logic signed [21:0] product;
-  logic               high [2];
-  logic               low [2];
-  logic [12:0]        positive [2];
+  // Form the gate g. From 820 up g is 256 and h equals z, and from -819
+  // down g is 0. In between 5z fits 13 bits, so (5z >>> 5) + 128 is its
+  // bits 12:5 with the top bit inverted.
+  logic [12:0] five;
+  logic [7:0]  gate;
+  logic        high;
+  logic signed [13:0] score_held;
 
-  assign middle = score[10:0];
+  assign five = score[12:0] + {score[10:0], 2'b00};
 
   always_ff @(posedge stage_clk[1]) begin
-    product <= middle * middle + 22'(middle) * 22'sd768;
-    high[0] <= score >= 14'sd768;
-    low[0] <= score <= -14'sd768;
-    positive[0] <= score[12:0];
+    if (score <= -14'sd819) begin
+      gate <= 8'd0;
+    end else begin
+      gate <= {~five[12], five[11:5]};
+    end
+    high <= score >= 14'sd820;
+    score_held <= score;
   end
 
-  always_ff @(posedge stage_clk[2]) begin
-    high[1] <= high[0];
-    low[1] <= low[0];
-    positive[1] <= positive[0];
-  end
-
-  // Multiply by 10923 into carry-save form
-  function automatic logic [69:0] compress(input logic [34:0] a, input logic [34:0] b, input logic [34:0] c);
-    logic [34:0] sum_bits;
-    logic [34:0] carry_bits;
-    sum_bits = a ^ b ^ c;
-    carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
-    compress = {sum_bits, carry_bits};
-  endfunction
-
-  localparam int CONSTANT_BITS [8] = '{0, 1, 3, 5, 7, 9, 11, 13};
-
-  logic [34:0] rows [8];
-  logic [34:0] level1 [6];
-  logic [34:0] level2 [4];
-  logic [34:0] level3 [3];
-  logic [34:0] level4 [2];
-  logic [34:0] scaled_sum;
-  logic [34:0] scaled_carry;
+  // Multiply the middle range z (11 bits) by g into carry-save form
+  logic [21:0] gate_rows [8];
+  logic [21:0] gate_sum;
+  logic [21:0] gate_carry;
+  logic        high_held;
+  logic signed [13:0] score_final;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      rows[r] = 35'(signed'(product)) << CONSTANT_BITS[r];
+      gate_rows[r] = gate[r] ? (22'(signed'(score_held[10:0])) << r) : 22'd0;
     end
-    {level1[0], level1[1]} = compress(rows[0], rows[1], rows[2]);
-    {level1[2], level1[3]} = compress(rows[3], rows[4], rows[5]);
-    level1[4] = rows[6];
-    level1[5] = rows[7];
-    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
-    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
-    level3[2] = level2[3];
-    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    scaled_sum <= level4[0];
-    scaled_carry <= level4[1];
+    {gate_sum, gate_carry} <= reduce(gate_rows);
+    high_held <= high;
+    score_final <= score_held;
   end
 
-  // Resolve h = (z * c * 10923) >>> 24
-  logic [34:0]        scaled;
+  // Resolve h = (z * g) >>> 8
+  logic [21:0] gated;
   logic signed [13:0] swish;
 
-  assign scaled = scaled_sum + scaled_carry;
+  assign gated = gate_sum + gate_carry;
 
   always_ff @(posedge stage_clk[3]) begin
-    if (high[1]) begin
-      swish <= {1'b0, positive[1]};
-    end else if (low[1]) begin
-      swish <= '0;
+    if (high_held) begin
+      swish <= score_final;
     end else begin
-      swish <= 14'(signed'(scaled[34:24]));
+      swish <= 14'(signed'(gated[18:8]));
     end
   end
 
-  // Scale by 1/n
+  // Multiply h by {1, rf} into carry-save form
+  logic [21:0] scale_rows [8];
+  logic [21:0] scale_sum;
+  logic [21:0] scale_carry;
+
+  always_comb begin
+    for (int r = 0; r < 7; r++) begin
+      scale_rows[r] = fraction_stage[3][r] ? (22'(swish) << r) : 22'd0;
+    end
+    scale_rows[7] = 22'(swish) << 7;
+  end
+
   always_ff @(posedge stage_clk[4]) begin
-    weight <= swish * signed'({2'b01, fraction_stage[3]});
+    {scale_sum, scale_carry} <= reduce(scale_rows);
+  end
+
+  // Resolve W
+  always_ff @(posedge stage_clk[5]) begin
+    weight <= signed'(scale_sum + scale_carry);
   end
 
 endmodule

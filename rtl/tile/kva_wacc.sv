@@ -7,7 +7,7 @@ module kva_wacc (
   input  logic               in_first,
   input  logic               in_last,
   input  logic signed [4:0]  shift_base,
-  input  logic signed [22:0] weight,
+  input  logic signed [21:0] weight,
   input  logic [127:0]       value_row,
   output logic               done,
   output logic [639:0]       accumulator
@@ -19,7 +19,7 @@ module kva_wacc (
   // Stage valids and clocks
   logic [STAGES-1:1] valid;
   logic [STAGES:1]   stage_clk;
-  logic              first;
+  logic              first [STAGES-1:1];
   logic              last [STAGES-1:1];
 
   always_ff @(posedge clk) begin
@@ -47,77 +47,101 @@ module kva_wacc (
     );
   end
 
-  // Carry the microbatch flags
-  logic signed [22:0] weight_held;
+  // Form the signed multiples W and 3W once per token and decode the
+  // values. The value's shift er + max(ev, 1) - 128 is kept offset by
+  // nine, so its common part is er - 118 (0 to 9).
+  logic signed [21:0] weight_plus;
+  logic signed [21:0] weight_minus;
+  logic signed [23:0] triple_plus;
+  logic signed [23:0] triple_minus;
+  logic [4:0]         shift_common;
+
+  assign shift_common = 5'(shift_base + 5'sd10);
 
   always_ff @(posedge stage_clk[1]) begin
-    first <= in_first;
+    weight_plus <= weight;
+    weight_minus <= -weight;
+    triple_plus <= 24'(weight) + (24'(weight) <<< 1);
+    triple_minus <= -24'(weight) - (24'(weight) <<< 1);
+    first[1] <= in_first;
     last[1] <= in_last;
-    weight_held <= weight;
   end
 
-  always_ff @(posedge stage_clk[2]) begin
-    last[2] <= last[1];
+  for (genvar s = 2; s < STAGES; s++) begin : g_flag
+    always_ff @(posedge stage_clk[s]) begin
+      first[s] <= first[s-1];
+      last[s] <= last[s-1];
+    end
   end
 
-  always_ff @(posedge stage_clk[3]) begin
-    last[3] <= last[2];
-  end
+  // Pick the signed multiple 0, W, 2W or 3W of one base-4 digit
+  function automatic logic signed [23:0] multiple(input logic [1:0] digit, input logic negative, input logic signed [21:0] plus, input logic signed [21:0] minus, input logic signed [23:0] triple_p, input logic signed [23:0] triple_m);
+    case (digit)
+      2'd1: multiple = negative ? 24'(minus) : 24'(plus);
+      2'd2: multiple = negative ? (24'(minus) <<< 1) : (24'(plus) <<< 1);
+      2'd3: multiple = negative ? triple_m : triple_p;
+      default: multiple = '0;
+    endcase
+  endfunction
 
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_element
     logic [7:0]         v;
-    logic [3:0]         mantissa;
-    logic               negative [2:1];
-    logic [4:0]         shift [2:1];
-    logic signed [26:0] product;
-    logic signed [49:0] widened;
+    logic               value_zero;
+    logic [1:0]         digit_high;
+    logic [1:0]         digit_low;
+    logic               negative;
+    logic [4:0]         shift_value;
+    logic signed [23:0] part_high;
+    logic signed [23:0] part_low;
+    logic signed [25:0] product;
+    logic [4:0]         shift;
+    logic signed [48:0] widened;
     logic [39:0]        increment;
-    logic               carry_in;
-    logic               restart;
-    logic               restart_held;
-    logic signed [40:0] total;
-    logic signed [39:0] sum;
+    logic [39:0]        total;
+    logic               overflow;
+    logic [39:0]        sum;
 
-    // Decode the value and its shift er + max(ev, 1) - 128, offset by nine
+    // Split the value mantissa into two base-4 digits
     assign v = value_row[8*i+7:8*i];
+    assign value_zero = (v[6:0] == 7'h00) || (v[6:0] == 7'h7F);
 
     always_ff @(posedge stage_clk[1]) begin
-      mantissa <= (v[6:0] == 7'h7F) ? 4'd0 : {v[6:3] != 4'd0, v[2:0]};
-      negative[1] <= v[7] && (v[6:0] != 7'h7F) && (v[6:0] != 7'h00);
-      shift[1] <= 5'(7'(shift_base) + 7'sd9 + 7'((v[6:3] == 4'd0) ? 4'd1 : v[6:3]));
+      digit_high <= value_zero ? 2'd0 : {v[6:3] != 4'd0, v[2]};
+      digit_low <= value_zero ? 2'd0 : v[1:0];
+      negative <= v[7];
+      shift_value <= shift_common + ((v[6:3] == 4'd0) ? 5'd0 : 5'(v[6:3] - 4'd1));
     end
 
-    // Multiply the weight by the value mantissa
+    // Multiply the weight by the signed mantissa from the shared multiples
+    assign part_high = multiple(digit_high, negative, weight_plus, weight_minus, triple_plus, triple_minus);
+    assign part_low = multiple(digit_low, negative, weight_plus, weight_minus, triple_plus, triple_minus);
+
     always_ff @(posedge stage_clk[2]) begin
-      product <= weight_held * signed'({1'b0, mantissa});
-      negative[2] <= negative[1];
-      shift[2] <= shift[1];
-      restart <= first;
+      product <= (26'(part_high) <<< 2) + 26'(part_low);
+      shift <= shift_value;
     end
 
-    // Shift, keeping nine bits below the point. A negative increment is the
-    // complement of the shifted magnitude plus a carry-in that is dropped
-    // when set bits were shifted out, so both signs round toward minus
-    // infinity. The first-token flag is copied for each element to keep its
-    // fanout off the adder path.
-    assign widened = 50'(product) <<< shift[2];
+    // Shift, keeping nine bits below the point; the arithmetic shift rounds
+    // toward minus infinity
+    assign widened = 49'(product) <<< shift;
 
     always_ff @(posedge stage_clk[3]) begin
-      increment <= widened[48:9] ^ {40{negative[2]}};
-      carry_in <= negative[2] && (widened[8:0] == 9'd0);
-      restart_held <= restart;
+      increment <= widened[48:9];
     end
 
-    // Accumulate with saturation, restarting on a microbatch's first token
-    assign total = (restart_held ? 41'sd0 : 41'(sum)) + 41'(signed'(increment)) + 41'(carry_in);
+    // Accumulate with saturation, restarting on a microbatch's first token.
+    // The restart select sits after the adder so that its fanout is off the
+    // carry path.
+    assign total = sum + increment;
+    assign overflow = (sum[39] == increment[39]) && (total[39] != sum[39]);
 
     always_ff @(posedge stage_clk[4]) begin
-      if (total > 41'sh7F_FFFF_FFFF) begin
-        sum <= 40'sh7F_FFFF_FFFF;
-      end else if (total < -41'sh80_0000_0000) begin
-        sum <= -40'sh80_0000_0000;
+      if (first[3]) begin
+        sum <= increment;
+      end else if (overflow) begin
+        sum <= sum[39] ? 40'h80_0000_0000 : 40'h7F_FFFF_FFFF;
       end else begin
-        sum <= total[39:0];
+        sum <= total;
       end
     end
 

@@ -145,10 +145,10 @@ def lane_results(tokens, product_offset, stats, trace):
         h = silu(z)
         _, _, rf = bf16_fields(t["recip"])
         w = h * ((1 << 7) | rf)
-        assert -(1 << 22) <= w < (1 << 22)
-        stats["z_high"] += z >= 768
-        stats["z_low"] += z <= -768
-        stats["z_mid"] += -768 < z < 768
+        assert -(1 << 21) <= w < (1 << 21)
+        stats["z_high"] += z >= 820
+        stats["z_low"] += z <= -819
+        stats["z_mid"] += -819 < z < 820
         stats["z_saturated"] += z in (-8192, 8191)
         if t["first"]:
             acc = [0] * ELEMENTS

@@ -17,7 +17,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-work="$root/build/lane/unit_$(basename "$tile_rtl")"
+work="$root/build/lane3/unit_$(basename "$tile_rtl")"
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$work"
 
@@ -47,8 +47,24 @@ for seed in $seeds; do
   fi
 done
 
+# Check the conversion alone on hard accumulator values
+echo "run.sh: building the conversion testbench"
+verilator --binary --timing -j 4 --top-module kva_out_unit_tb \
+  -Wno-fatal -Wno-lint -Wno-style --Mdir "$work/out_obj" -o out_tb \
+  "$root/rtl/kva_pkg.sv" "$root/rtl/common/kva_clock_gate.sv" "$cells" \
+  "$tile_rtl/kva_out.sv" "$root/tests/unit/lane/kva_out_unit_tb.sv" > "$work/out_build.log" 2>&1 \
+  || { tail -30 "$work/out_build.log"; echo "run.sh: FAIL, conversion build"; exit 1; }
+if "$work/out_obj/out_tb" +verilator+seed+1 > "$work/out.log" 2>&1 \
+    && grep -q "kva_out_unit_tb: PASS" "$work/out.log"; then
+  grep "kva_out_unit_tb: PASS" "$work/out.log"
+else
+  tail -25 "$work/out.log"
+  echo "run.sh: conversion FAIL"
+  failed=$((failed + 1))
+fi
+
 if [ "$failed" -ne 0 ]; then
-  echo "run.sh: FAIL, $failed seeds failed"
+  echo "run.sh: FAIL, $failed runs failed"
   exit 1
 fi
 echo "run.sh: PASS, seeds $seeds"
