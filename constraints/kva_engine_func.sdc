@@ -55,9 +55,8 @@ set_output_delay {*}$apb_side -max 4000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # Asynchronous resets
-# Bound rst_n and presetn to one core period with no hold check. Both are asserted
-# asynchronously and released through their synchronizers, so only the spread of the
-# assertion across the die matters.
+# Bound rst_n and presetn to one core period with no hold check. Each reaches only its
+# two-flop synchronizer, and rst_n also the four handshake gates beside its pin.
 set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -72,9 +71,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Scan ports outside shift
-# The chains still connect scan_in and scan_out to flops here, so they are timed
-# against clk with a nominal 100 ps outside rather than left unconstrained.
+# The scan inputs reach only the flops' scan inputs, which scan_en = 0 deselects here,
+# and the hops between tiles carry only shifted data, so neither is timed in this mode.
 set_input_delay {*}$core_side -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_pins gen_tile*/scan_in*]
+# The scan outputs carry only shifted data, which the tester samples in shift at 10 ns.
+# In this mode they are not observed, and chain k ends in the easternmost tile,
+# 900 um from its pin, so the path to the pin is not timed here.
+set_false_path -to [get_ports scan_out*]

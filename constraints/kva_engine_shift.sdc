@@ -56,12 +56,11 @@ set_input_delay {*}$apb_side -min 0 $apb_inputs
 set_output_delay {*}$apb_side -max 4000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
-# Asynchronous resets
-# Bound rst_n and presetn to one core period with no hold check. Both are asserted
-# asynchronously and released through their synchronizers, so only the spread of the
-# assertion across the die matters.
-set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# Resets
+# The tester holds both resets inactive while it shifts and captures. The
+# synchronizers are bypassed in test mode, so the ports would otherwise reach every
+# flop combinationally within one test clock.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Scan chains
 set_input_delay {*}$core_side -max 3000 [get_ports scan_in*]

@@ -268,9 +268,13 @@ Clocks and resets
 
 ``clk`` is the core clock and ``pclk`` the APB clock (10 ns), asynchronous to
 each other. ``rst_n`` resets the core domain, the AXI4 port and both streams;
-``presetn`` resets the APB domain. Each reset has its own synchronizer, which
-asserts at once and releases after two clock edges and is bypassed while
-``test_mode`` is high.
+``presetn`` resets the APB domain. Each reset has its own two-flop
+synchronizer, bypassed while ``test_mode`` is high, whose output comes from a
+register, so the reset port reaches no logic but the synchronizer across the
+die. The four handshake outputs (``axi_arvalid``, ``axi_rready``,
+``cand_ready``, ``res_valid``) are gated by ``rst_n`` itself as well, so they
+fall in the cycle ``rst_n`` falls although the logic behind them enters reset
+two edges later.
 
 The core reset reaches the tiles through a pipeline of equal depth to every
 column (4 cycles). The top's own logic and its port handshakes are held in

@@ -2,7 +2,7 @@
 package kva_pkg;
 
   // Sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int LANE_BITS = 2;
   localparam int HEADS = 8;
   localparam int ELEMENTS = 16;

@@ -21,6 +21,20 @@ foreach vt $vt_tags {
 }
 lappend slow_libs $lib_dir/fakeram_256x128.lib
 
+# Libraries of one corner, for timing views written one corner a session
+proc corner_libs {corner} {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set libs {}
+  foreach vt $::vt_tags {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]] 0]
+    }
+    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  lappend libs $::lib_dir/fakeram_256x128.lib
+  return $libs
+}
+
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tie_low_master TIELOx1_ASAP7_75t_R

@@ -13,6 +13,9 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Repair setup at the slow corner on placement parasitics
+repair_timing -setup -verbose
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -7,6 +7,9 @@ load_stage 3_1_global
 estimate_parasitics -placement
 repair_design
 
+# Repair setup at the slow corner on placement parasitics
+repair_timing -setup -verbose
+
 # Legalize
 detailed_placement
 improve_placement

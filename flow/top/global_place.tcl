@@ -116,9 +116,152 @@ proc fence {name stage x1 y1 x2 y2} {
 fence spine_west $west_stage [expr {[$keepout_box xMin] - 36 * $dbu}] $spine_low [expr {[$keepout_box xMin] - 2 * $dbu}] $spine_high
 fence spine_east $east_stage [expr {$die_width * 2 / 3 - 20 * $dbu}] $spine_low [expr {$die_width * 2 / 3 + 20 * $dbu}] $spine_high
 
+# Put each port's register next to its pin before the rest is placed. The plan
+# registers every port at its pin, and the budgets of 270 and 340 ps leave the
+# register no room for a long wire. A port whose net fans out to more than a few
+# registers (an enable such as res_ready) is left to the placer.
+proc is_single_stage {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { incr inputs }
+    if {[$iterm isOutputSignal]} { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![is_register $inst]}]
+}
+
+proc port_cells {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set cells {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_register $inst] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+        lappend cells $inst
+      } elseif {[is_single_stage $inst]} {
+        foreach load [[output_net $inst] getITerms] {
+          if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
+            lappend cells $inst [$load getInst]
+          }
+        }
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        lappend cells $inst
+      } elseif {[is_single_stage $inst]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set source [[$iterm getNet] getFirstOutput]
+            if {$source ne "NULL" && [is_register [$source getInst]]} {
+              lappend cells $inst [$source getInst]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set core_box [$block getCoreArea]
+set pinned {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(axi_|cand_|res_|apb_|irq)} [$bterm getName]]} {
+    continue
+  }
+  set cells [port_cells $bterm]
+  if {[llength $cells] == 0 || [llength $cells] > 4} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$core_box xMin] + $dbu, min($x, [$core_box xMax] - 4 * $dbu))}]
+  set y [expr {max([$core_box yMin] + $dbu, min($y, [$core_box yMax] - 2 * $dbu))}]
+  foreach inst $cells {
+    if {[$inst isFixed]} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend pinned $inst
+  }
+}
+puts "place: [llength $pinned] port registers and their buffers held beside their pins"
+
+# Hold each interface's logic in the west region beside its own pins: the output
+# buffer by the result pins, the read manager by the AXI4 pins and the candidate
+# input by the candidate pins. Left to wire length, the output buffer drifted into the
+# spine and away from the registers at its pins, and in one region the size of the
+# whole west strip its 512-bit select spread over 300 um.
+set interface_east [$block getDieArea]
+set interface_east [$interface_east xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_cell} {
+    set interface_east [expr {min($interface_east, [lindex [$inst getLocation] 0])}]
+  }
+}
+set interface_east [expr {$interface_east - 2 * $dbu}]
+
+proc pin_span {pattern} {
+  set low ""
+  set high ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$low eq "" || $y < $low} { set low $y }
+      if {$high eq "" || $y > $high} { set high $y }
+    }
+  }
+  return [list $low $high]
+}
+
+proc members {pattern {except ""}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match $pattern $name] && ($except eq "" || ![string match $except $name])} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set core_box [$block getCoreArea]
+lassign [pin_span "res_*"] result_low result_high
+lassign [pin_span "axi_*"] axi_low axi_high
+lassign [pin_span "cand_*"] cand_low cand_high
+set result_axi [expr {($result_high + $axi_low) / 2}]
+set axi_cand [expr {($axi_high + $cand_low) / 2}]
+set output_buffer {}
+foreach inst [members "u_gather.*" "u_gather.g_column*"] {
+  if {![regexp {^u_gather[.](control|chain)} [$inst getName]]} {
+    lappend output_buffer $inst
+  }
+}
+fence interface_result $output_buffer \
+  [$core_box xMin] [$core_box yMin] $interface_east $result_axi
+fence interface_axi [members "u_axi_reader.*"] \
+  [$core_box xMin] $result_axi $interface_east $axi_cand
+fence interface_cand [members "u_cand_in.*"] \
+  [$core_box xMin] $axi_cand $interface_east [$core_box yMax]
+
 # Place
 global_placement -timing_driven -density $place_density
 report_design_area
+
+# Free the port registers for legalization
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 
 # Follow a clock pin back through buffers and gates to its port
 proc clock_port {iterm} {

@@ -158,11 +158,16 @@ module kva_cand_in (
       bus_buffer <= target_buffer;
       bus_lane <= target_lane;
       bus_half <= second_half;
-      if (second_half) begin
-        bus_data <= head_data[511:256];
-      end else begin
-        bus_data <= head_data[255:0];
-      end
+    end
+  end
+
+  // Load the data half on every cycle; bus_valid qualifies it. An enable would put
+  // the scheduler's target decision on 256 flops.
+  always_ff @(posedge clk) begin
+    if (second_half) begin
+      bus_data <= head_data[511:256];
+    end else begin
+      bus_data <= head_data[255:0];
     end
   end
 

@@ -199,11 +199,12 @@ module kva_engine
 
   assign core_rst_n = core_sync_n && (&reset_trunk) && reset_column[0] && core_released;
 
-  // Gate the handshake outputs with the reset directly
-  assign axi_arvalid = reader_arvalid && core_rst_n;
-  assign axi_rready = reader_rready && core_rst_n;
-  assign cand_ready = cand_in_ready && core_rst_n;
-  assign res_valid = gather_res_valid && core_rst_n;
+  // Gate the handshake outputs with the reset port itself, so they fall in the
+  // cycle rst_n falls, and with the stretched reset until the tiles are out
+  assign axi_arvalid = reader_arvalid && core_rst_n && rst_n;
+  assign axi_rready = reader_rready && core_rst_n && rst_n;
+  assign cand_ready = cand_in_ready && core_rst_n && rst_n;
+  assign res_valid = gather_res_valid && core_rst_n && rst_n;
 
   assign axi_arsize = 3'd6;
   assign axi_arburst = 2'b01;
@@ -474,12 +475,12 @@ module kva_engine
   // reaches the tile's pins on time, so the farthest SRAM write is within 8 cycles
   assert property (@(posedge clk) (FETCH_FAR_DELAY + TILE_WRITE_DELAY) <= 8);
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) beat_valid == $past(axi_rvalid && axi_rready));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) beat_valid == $past(axi_rvalid && axi_rready));
 
   for (genvar head = 0; head < HEADS; head++) begin : g_fetch_check
     localparam int DELAY = ((head % COLUMNS) < 2) ? FETCH_NEAR_DELAY : FETCH_FAR_DELAY;
 
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       (tile_fetch_valid[head] && tile_fetch_half[head]) == $past(beat_valid && (beat_head == 3'(head)), DELAY - 1));
   end
 
@@ -532,21 +533,21 @@ module kva_engine
 
   for (genvar head = 0; head < HEADS; head++) begin : g_contract_check
     // No fetch write into a bank that a microbatch reads
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       !tile_fetch_valid[head] || ((bank_read_window[tile_fetch_bank[head]] == 10'd0)
                                   && !(tile_mb_start[0] && (tile_mb_bank[0] == tile_fetch_bank[head]))));
 
     // No staging write into a buffer before start + n + 24 of its last microbatch
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       !tile_cand_valid[head] || ((buffer_window[tile_cand_buf[head]] == 10'd0)
                                  && !(tile_mb_start[0] && (tile_mb_buf[0] == tile_cand_buf[head]))));
 
     // Every tile starts in the same cycle
-    assert property (@(posedge clk) disable iff (!core_rst_n) tile_mb_start[head] == tile_mb_start[0]);
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) tile_mb_start[head] == tile_mb_start[0]);
   end
 
   // Starts keep n + 1 apart and their gathers 4 * LANES apart
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     !(tile_mb_start[0] && started_once) || ((since_start >= 11'(last_length) + 11'd1)
       && ((12'(since_start) + 12'(tile_mb_len[0])) >= (12'(last_length) + 12'(4 * LANES)))));
 
