@@ -49,3 +49,21 @@ tile-image: $(TILE_BUILD)/3_place.def
 	@mkdir -p $(TILE_LOGS)
 	QT_QPA_PLATFORM=offscreen $(TILE_ENV) openroad -no_init -no_splash -exit \
 		-log $(TILE_LOGS)/image.log $(TILE_FLOW)/image.tcl
+
+# Abstract and timing views, one corner a session, from the latest tile stage
+TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_SDC := $(TILE_BUILD)/kva_tile_views.sdc
+
+$(TILE_VIEW_SDC): $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TILE_BUILD)/kva_tile_%.lib: $(TILE_FLOW)/4_views.tcl $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC)
+	@mkdir -p $(TILE_LOGS)
+	$(TILE_ENV) VIEW_CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_VIEW_SDC) \
+		$(PNR) -no_init -no_splash -threads 4 -exit -log $(TILE_LOGS)/4_views_$*.log $(TILE_FLOW)/4_views.tcl
+
+$(TILE_BUILD)/kva_tile.lef: $(TILE_BUILD)/kva_tile_slow.lib
+
+.PHONY: tile-views
+tile-views: $(TILE_BUILD)/kva_tile.lef $(TILE_BUILD)/kva_tile_typical.lib $(TILE_BUILD)/kva_tile_fast.lib

@@ -15,7 +15,7 @@ TOP_TRIALS ?= build/pnrtop
 TOP_NETLIST ?= $(firstword $(wildcard build/syn/kva_engine/synth.v) $(TOP_TRIALS)/prov/kva_engine.v)
 TILE_LEF ?= $(firstword $(wildcard build/kva_tile/kva_tile.lef) $(TOP_TRIALS)/prov/kva_tile.lef)
 TILE_LIB ?= $(firstword $(wildcard build/kva_tile/kva_tile_slow.lib build/kva_tile/kva_tile.lib) $(TOP_TRIALS)/prov/kva_tile.lib)
-TOP_SDC ?= $(firstword $(wildcard constraints/kva_engine_func.sdc) $(TOP_TRIALS)/kva_engine.sdc)
+TOP_SDC ?= constraints/kva_engine_func.sdc
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TILE_LEF=$(abspath $(TILE_LEF)) \
   TILE_LIB=$(abspath $(TILE_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS))

@@ -36,7 +36,7 @@ read_rtl -top $top $sources
 link_design $top
 
 # Keep the instantiated clock gates, also those held open
-set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical {*u_icg *u_bypass}]
 
 # Constrain for the functional mode
 read_sdc -read_dir /opt/signoff $sdc
