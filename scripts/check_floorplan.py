@@ -8,7 +8,7 @@ from collections import defaultdict
 
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 SIGNAL_PIN_LAYERS = ("M5", "M3")
-PASS_THROUGH = ("BUF", "HB", "INV")
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 
 
 def read_settings(path):

@@ -48,3 +48,4 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage 3_place 1
+write_verilog $::env(TILE_BUILD)/3_place.v

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Placed-slack gate: a stage log's worst setup slack is met, or listed in signoff/pending."""
+import argparse
+import re
+import sys
+
+
+def listed(pending_file, key):
+    """The reason of the pending row under this key, or None"""
+    try:
+        lines = open(pending_file).read().splitlines()
+    except OSError:
+        return None
+    for line in lines:
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            return fields[1] if len(fields) > 1 else ""
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True, help="stage log with report_worst_slack -max")
+    parser.add_argument("--key", required=True, help="own key of the pending row, e.g. kva_tile-placed-setup")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    # Read the last worst-slack line of the log
+    try:
+        text = open(args.log).read()
+    except OSError as error:
+        print(f"check_slack: FAIL, cannot read {args.log}: {error}")
+        return 1
+    found = re.findall(r"^worst slack max (\S+)", text, flags=re.M)
+    if not found:
+        print(f"check_slack: FAIL, no 'worst slack max' line in {args.log}")
+        return 1
+    try:
+        slack = float(found[-1])
+    except ValueError:
+        print(f"check_slack: FAIL, unreadable slack '{found[-1]}' in {args.log}")
+        return 1
+
+    # Judge it
+    print(f"check_slack: {args.key} worst setup slack {slack:.2f} ps from {args.log}")
+    if slack >= 0:
+        print("check_slack: PASS")
+        return 0
+    reason = listed(args.pending, args.key)
+    if reason is not None:
+        print(f"check_slack: OPEN, listed in {args.pending}: {reason}")
+        return 0
+    print(f"check_slack: FAIL, negative slack not listed under {args.key} in {args.pending}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
