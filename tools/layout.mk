@@ -30,7 +30,7 @@ $(TILE_BUILD)/2_2_scan_swap.odb: $(TILE_FLOW)/2_2_scan_swap.tcl $(TILE_BUILD)/2_
 $(TILE_BUILD)/3_1_global_place.odb: $(TILE_FLOW)/3_1_global_place.tcl $(TILE_BUILD)/2_2_scan_swap.odb
 	$(call run_stage,3_1_global_place)
 
-$(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def &: $(TILE_FLOW)/3_2_detail_place.tcl $(TILE_BUILD)/3_1_global_place.odb
+$(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def $(TILE_BUILD)/3_place.v &: $(TILE_FLOW)/3_2_detail_place.tcl $(TILE_BUILD)/3_1_global_place.odb
 	$(call run_stage,3_2_detail_place)
 
 .PHONY: tile-floorplan tile-place tile-check-floorplan tile-image

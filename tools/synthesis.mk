@@ -21,8 +21,9 @@ SYN_LIBS := $(foreach vt,$(SYN_VTS), \
 export SYN_LIBS
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv)
+TILE_RTL_SOURCES := $(wildcard rtl/*.sv rtl/common/*.sv rtl/tile/*.sv)
 
-.PHONY: syn syn-tile syn-engine syn-lanes eqcheck-tile
+.PHONY: syn syn-tile syn-engine syn-lanes eqcheck-tile eqcheck-tile-placed
 .SECONDARY:
 syn: syn-tile syn-engine
 syn-tile: $(SYN_DIR)/kva_tile/synth.v $(SYN_DIR)/kva_tile/cells.txt
@@ -34,7 +35,7 @@ $(SYN_DIR)/%/files.f: designs/%.json
 	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
 # Tile, alone
-$(SYN_DIR)/kva_tile/synth.v: $(SYN_DIR)/kva_tile/files.f constraints/kva_tile_func.sdc tools/synthesis.tcl $(RTL_SOURCES)
+$(SYN_DIR)/kva_tile/synth.v: $(SYN_DIR)/kva_tile/files.f constraints/kva_tile_func.sdc tools/synthesis.tcl $(TILE_RTL_SOURCES)
 	@echo "synthesis: kva_tile"
 	/usr/bin/time -f "synthesis: %e s wall, %M kB" gatesyn tools/synthesis.tcl kva_tile $< constraints/kva_tile_func.sdc $(@D) \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
@@ -82,7 +83,7 @@ $(SYN_DIR)/lanes_%/kva_engine/synth.v: $(SYN_DIR)/lanes_%/kva_engine/files.f con
 EQ_TILE := $(SYN_DIR)/kva_tile/eq
 eqcheck-tile: $(EQ_TILE)/result.txt
 
-$(EQ_TILE)/in/ref.v: $(SYN_DIR)/kva_tile/files.f $(RTL_SOURCES)
+$(EQ_TILE)/in/ref.v: $(SYN_DIR)/kva_tile/files.f $(TILE_RTL_SOURCES)
 	@mkdir -p $(@D)
 	gatesyn ref --top kva_tile $(addprefix --lib ,$(SYN_LIBS)) --remove-port scan_out -o $@ $$(cat $<) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
@@ -100,4 +101,28 @@ $(EQ_TILE)/job.yaml: tools/eqcheck_tile.yaml $(SYN_DIR)/kva_tile/synth.v
 $(EQ_TILE)/result.txt: $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/net.v $(EQ_TILE)/job.yaml
 	@echo "eqcheck: kva_tile netlist against RTL"
 	cd $$(realpath $(EQ_TILE)) && /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; exit $$status
+
+# Tile equivalence, placed netlist (scan stitched, repaired) against RTL
+EQ_PLACED := build/kva_tile/eq_place
+eqcheck-tile-placed: $(EQ_PLACED)/result.txt
+
+$(EQ_PLACED)/in/ref.v: $(EQ_TILE)/in/ref.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $<.boxes $@.boxes 2>/dev/null || true
+
+$(EQ_PLACED)/in/net.v: build/kva_tile/3_place.v tools/strip_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) tools/strip_ports.py scan_out < $< > $@
+
+$(EQ_PLACED)/job.yaml: tools/eqcheck_tile.yaml $(SYN_DIR)/kva_tile/synth.v
+	@mkdir -p $(@D)/in
+	rm -rf $(@D)/in/stages
+	cp -r $(SYN_DIR)/kva_tile/stages $(@D)/in/stages
+	sed -e 's|@LIBS@|$(shell echo $(SYN_LIBS) | sed "s/ /, /g")|' $< > $@
+
+$(EQ_PLACED)/result.txt: $(EQ_PLACED)/in/ref.v $(EQ_PLACED)/in/net.v $(EQ_PLACED)/job.yaml
+	@echo "eqcheck: placed kva_tile netlist against RTL"
+	cd $$(realpath $(EQ_PLACED)) && /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; exit $$status
