@@ -18,6 +18,7 @@ module kva_apb_regs
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  queue_level,
   input  logic [1:0]  bank_owned,
   input  logic        busy,
@@ -95,6 +96,8 @@ module kva_apb_regs
   logic        core_down;
   logic        ack;
   logic        access;
+  logic        busy_q;
+  logic [31:0] read_value;
   logic [31:0] core_rdata;
   logic        core_error;
   logic [6:0]  err;
@@ -329,24 +332,37 @@ module kva_apb_regs
     end
   end
 
+  // Select the addressed register every cycle, since the address is held for the whole access
+  always_ff @(posedge clk) begin
+    busy_q <= busy;
+    case (hold_addr)
+      ADDR_STATUS: read_value <= {22'd0, bank_owned, 3'd0, queue_level, (queue_level == 3'd4), busy_q};
+      ADDR_ERR: read_value <= {25'd0, err};
+      ADDR_DONE: read_value <= {31'd0, done};
+      ADDR_USERS: read_value <= {16'd0, users};
+      ADDR_DESC_BASE: read_value <= {desc_base, 12'd0};
+      ADDR_DESC_BASEH: read_value <= {24'd0, desc_base_high};
+      ADDR_DESC_LEN: read_value <= {22'd0, desc_length};
+      ADDR_DESC_COUNT: read_value <= {16'd0, desc_count};
+      ADDR_DESC_TAG: read_value <= {16'd0, desc_tag};
+      default: read_value <= '0;
+    endcase
+  end
+
   // Answer the access and hold the answer
   always_ff @(posedge clk) begin
     if (access) begin
       core_error <= err_set[ERR_DESC_ALIGN] || err_set[ERR_DESC_RANGE] || err_set[ERR_QUEUE_FULL]
                     || err_set[ERR_TABLE_BUSY];
-      case (hold_addr)
-        ADDR_STATUS: core_rdata <= {22'd0, bank_owned, 3'd0, queue_level, (queue_level == 3'd4), busy};
-        ADDR_ERR: core_rdata <= {25'd0, err};
-        ADDR_DONE: core_rdata <= {31'd0, done};
-        ADDR_USERS: core_rdata <= {16'd0, users};
-        ADDR_DESC_BASE: core_rdata <= {desc_base, 12'd0};
-        ADDR_DESC_BASEH: core_rdata <= {24'd0, desc_base_high};
-        ADDR_DESC_LEN: core_rdata <= {22'd0, desc_length};
-        ADDR_DESC_COUNT: core_rdata <= {16'd0, desc_count};
-        ADDR_DESC_TAG: core_rdata <= {16'd0, desc_tag};
-        default: core_rdata <= '0;
-      endcase
     end
   end
+
+  kva_gated_reg #(.WIDTH(32)) u_read_data (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(access),
+    .d(read_value),
+    .q(core_rdata)
+  );
 
 endmodule

@@ -161,14 +161,39 @@ module kva_cand_in (
     end
   end
 
+  // Copy the two data selects once for each 64-bit slice of the bus. One register
+  // each drove 256 four-way selects and missed the clock by 79 ps after placement.
+  logic [3:0] half_copy;
+  logic [3:0] slot_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_copy <= '0;
+      slot_copy <= '0;
+    end else begin
+      if (send) begin
+        half_copy <= ~half_copy;
+      end
+      if (pop) begin
+        slot_copy <= ~slot_copy;
+      end
+    end
+  end
+
   // Load the data half on every cycle; bus_valid qualifies it. An enable would put
   // the scheduler's target decision on 256 flops.
-  always_ff @(posedge clk) begin
-    if (second_half) begin
-      bus_data <= head_data[511:256];
-    end else begin
-      bus_data <= head_data[255:0];
+  for (genvar slice = 0; slice < 4; slice++) begin : g_bus_slice
+    always_ff @(posedge clk) begin
+      if (half_copy[slice]) begin
+        bus_data[64*slice +: 64] <= entry[slot_copy[slice]][256 + 64*slice +: 64];
+      end else begin
+        bus_data[64*slice +: 64] <= entry[slot_copy[slice]][64*slice +: 64];
+      end
     end
+
+    // Every copy follows its original
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      (half_copy[slice] == second_half) && (slot_copy[slice] == read_slot));
   end
 
   assign active = port_valid || head_valid || dropping || (beat_count != 3'd0);

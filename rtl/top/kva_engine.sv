@@ -224,6 +224,7 @@ module kva_engine
     .apb_pslverr(apb_pslverr),
     .irq(irq),
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .queue_level(queue_level),
     .bank_owned(bank_owned),
@@ -490,7 +491,8 @@ module kva_engine
                    && !(cand_valid && cand_ready) && !(res_valid && res_ready)));
 
   for (genvar head = 0; head < HEADS; head++) begin : g_reset_check
-    assert property (@(posedge clk) tile_rst_n[head] || !core_rst_n);
+    assert property (@(posedge clk) disable iff ($isunknown({tile_rst_n[head], core_rst_n}))
+      tile_rst_n[head] || !core_rst_n);
   end
 
   // Track the tile contract windows at the pins of tile 0

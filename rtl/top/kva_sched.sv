@@ -431,12 +431,12 @@ module kva_sched
                   || (credit != 5'(CREDIT)) || (open_lanes != 2'd0) || (accepted != 16'd0);
 
   // Starts keep the tile's spacing rules
-  assert property (@(posedge clk) disable iff (!rst_n) !start_now || (spacing_timer == 10'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_now || (spacing_timer == 10'd0));
 
   // A started microbatch never reads a bank that is still filling
-  assert property (@(posedge clk) disable iff (!rst_n) !start_now || (owned[start_bank_next] && full[start_bank_next]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_now || (owned[start_bank_next] && full[start_bank_next]));
 
   // Credit never goes negative
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= 5'(CREDIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 5'(CREDIT));
 
 endmodule

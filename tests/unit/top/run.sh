@@ -13,7 +13,8 @@ package=${PACKAGE:-$root/rtl/kva_pkg.sv}
 if [ -n "${PACKAGE:-}" ]; then
   work=${work}_$(basename "$(dirname "$PACKAGE")")
 fi
-cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_models=/opt/orfs/flow/platforms/asap7/verilog/stdcell
+cells=("$cell_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cell_models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
 if [ ! -f "$standin" ]; then
   echo "missing tile stand-in $standin"
@@ -54,7 +55,7 @@ echo "building in $work"
 mkdir -p "$work"
 verilator --binary --timing $assert_option -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   --timescale 1ps/1ps --top-module kva_engine_tb -Mdir "$work/obj" \
-  "$package" "$root"/rtl/common/*.sv "$cells" "$standin" "${top_files[@]}" \
+  "$package" "$root"/rtl/common/*.sv "${cells[@]}" "$standin" "${top_files[@]}" \
   "$root/tests/unit/top/kva_engine_tb.sv" > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$work/build.log"
