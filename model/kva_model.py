@@ -3,6 +3,7 @@
 HEADS = 8
 ELEMENTS = 16
 MAX_TOKENS = 512
+MEMORY_WORDS = 16384
 CANDIDATE_BEATS = 8
 RESULT_BEATS = 4
 
@@ -268,12 +269,13 @@ def history_beat(keys_even, values_even, keys_odd, values_odd):
 def history_rows(memory, base, n, head):
     """Reads the key and value rows of one head from a history record.
 
-    memory maps a 64-byte word index to its 512-bit content."""
+    memory maps a 64-byte word index to its 512-bit content. The image is
+    1 MB and decodes only address bits 19:0, so it repeats over the address space."""
     keys = []
     values = []
     first = base // 64
     for t in range(n):
-        beat = memory.get(first + 8 * (t // 2) + head, 0)
+        beat = memory.get((first + 8 * (t // 2) + head) % MEMORY_WORDS, 0)
         offset = 256 * (t & 1)
         keys.append(row_bytes(beat, offset))
         values.append(row_bytes(beat, offset + 128))

@@ -13,6 +13,7 @@ import kva_model as m  # noqa: E402
 
 LANES = 2
 MEMORY_WORDS = 16384
+MEMORY_BYTES = 64 * MEMORY_WORDS
 PAGE = 4096
 NO_BIAS2 = 0xFFFFFFFF
 
@@ -75,6 +76,78 @@ def random_candidate(rng, large):
     return beats
 
 
+# Tiny scores: zero query terms whose raw fields are nonzero, and query exponents of
+# 1 to 4 against small keys, so that z is 0 or -1 and the sums keep their low bits
+
+def tiny_key(rng):
+    if rng.random() < 0.1:
+        return 0x7F
+    return rng.randrange(0, 2) << 3 | rng.randrange(1, 8)
+
+
+def tiny_query_word(rng, zero_only):
+    if zero_only:
+        return 0x8000 | rng.getrandbits(7)
+    pick = rng.random()
+    if pick < 0.3:
+        return rng.getrandbits(1) << 15 | rng.getrandbits(7)
+    return rng.getrandbits(1) << 15 | rng.randrange(1, 5) << 7 | rng.getrandbits(7)
+
+
+def small_value(rng):
+    pick = rng.random()
+    if pick < 0.5:
+        return rng.randrange(4, 8)
+    if pick < 0.6:
+        return rng.choice([0x00, 0x80])
+    return rng.getrandbits(1) << 7 | rng.randrange(0, 3) << 3 | rng.getrandbits(3)
+
+
+def tiny_candidate(rng, zero_only):
+    beats = []
+    for _ in range(m.HEADS):
+        query = [tiny_query_word(rng, zero_only) for _ in range(m.ELEMENTS)]
+        own_key = [tiny_key(rng) for _ in range(m.ELEMENTS)]
+        own_value = [small_value(rng) for _ in range(m.ELEMENTS)]
+        beats.append(m.candidate_beat(query, own_key, own_value))
+    return beats
+
+
+# Exact scores: one nonzero product term with a zero bias gives a chosen z, here
+# two values whose weight h = (z * g) >>> 8 needs a carry from the low product bits
+
+TARGET_SCORES = [-181, 483]
+TARGET_ELEMENTS = [5, 9]
+
+
+def exact_score_pairs(rng, target, element, count):
+    """Returns count (query word, key byte) pairs whose product alone scores target."""
+    pairs = []
+    while len(pairs) < count:
+        query_word = rng.getrandbits(1) << 15 | rng.randrange(126, 134) << 7 | rng.getrandbits(7)
+        for key_byte in range(256):
+            query = [0] * m.ELEMENTS
+            key = [0] * m.ELEMENTS
+            query[element] = query_word
+            key[element] = key_byte
+            if m.score(query, key, 0x8000) == target:
+                pairs.append((query_word, key_byte))
+                break
+    return pairs
+
+
+def exact_candidate(rng, pairs, element):
+    beats = []
+    for head in range(m.HEADS):
+        query = [0] * m.ELEMENTS
+        query[element] = pairs[head][0]
+        own_key = random_fp8_row(rng)
+        own_key[element] = pairs[head][1]
+        own_value = [small_value(rng) for _ in range(m.ELEMENTS)]
+        beats.append(m.candidate_beat(query, own_key, own_value))
+    return beats
+
+
 def candidate_stream(beats, last_at=8, user_last=False):
     return [(data, number + 1 == last_at, user_last and number + 1 == last_at)
             for number, data in enumerate(beats)]
@@ -95,20 +168,27 @@ class Case:
         self.bias2 = None
         self.bias2_after = NO_BIAS2
 
-    def history(self, n):
-        """Places a random record of n tokens at the next free page."""
+    def history(self, n, row=None):
+        """Places a record of n tokens at the next free page, with rows from row(head, kind)."""
         base = self.next_base
         beats = 8 * ((n + 1) // 2)
         for pair in range(beats // 8):
             for head in range(m.HEADS):
-                rows = [random_fp8_row(self.rng) for _ in range(4)]
+                if row is None:
+                    rows = [random_fp8_row(self.rng) for _ in range(4)]
+                else:
+                    rows = [row(head, kind) for kind in ("key", "value", "key", "value")]
                 self.memory[base // 64 + 8 * pair + head] = m.history_beat(*rows)
         self.next_base = base + (beats * 64 + PAGE - 1) // PAGE * PAGE
+        if self.next_base > MEMORY_BYTES:
+            raise SystemExit(f"{self.name}: histories exceed the {MEMORY_BYTES}-byte memory image")
         return base
 
-    def user(self, n, count, stream=None, large_every=5):
-        """Adds an accepted user with count good candidates, or the given stream."""
-        base = self.history(n)
+    def user(self, n, count, stream=None, large_every=5, high=0, row=None):
+        """Adds an accepted user with count good candidates, or the given stream.
+
+        high sets address bits 39:20 of the base; the memory image repeats every 1 MB."""
+        base = self.history(n, row) | high
         if stream is None:
             stream = []
             for number in range(count):
@@ -148,9 +228,41 @@ def stall():
 
 
 def short():
-    case = Case("short", 1104, "Short and odd history lengths mixed with full ones.")
-    for n, count in zip([1, 2, 3, 7, 512, 1, 33, 2, 511, 1], [2, 1, 4, 3, 1, 4, 2, 3, 1, 2]):
-        case.user(n, count)
+    case = Case("short", 1104, "Short and odd history lengths mixed with full ones, high base addresses, "
+                "tiny and exact scores with zero bias.")
+    rng = case.rng
+
+    # zero the bias of distances 0 to 2, with raw fields set
+    for table in case.bias:
+        for entry in range(3):
+            table[entry] = 0x8000 | rng.getrandbits(7)
+
+    # bases with every high address bit set and alternating ones
+    high = {1: 0xFF_FFF0_0000, 4: 0x55_5550_0000, 6: 0xAA_AAA0_0000}
+    for number, (n, count) in enumerate(zip([1, 2, 3, 7, 512, 1, 33, 2, 511, 1], [2, 1, 4, 3, 1, 4, 2, 3, 1, 2])):
+        case.user(n, count, high=high.get(number, 0))
+
+    # tiny scores, first with every term zero and then with exponents of 1 to 4
+    stream = candidate_stream(tiny_candidate(rng, True))
+    stream += candidate_stream(tiny_candidate(rng, False), user_last=True)
+    case.user(2, 2, stream, row=lambda head, kind: [tiny_key(rng) if kind == "key" else small_value(rng)
+                                                     for _ in range(m.ELEMENTS)])
+
+    # exact scores on a one-token history whose key repeats the candidate's own
+    pairs = [exact_score_pairs(rng, target, element, m.HEADS) for target, element in zip(TARGET_SCORES, TARGET_ELEMENTS)]
+    stream = []
+    for number, element in enumerate(TARGET_ELEMENTS):
+        stream += candidate_stream(exact_candidate(rng, pairs[number], element), user_last=number == len(pairs) - 1)
+
+    def exact_row(head, kind):
+        if kind == "value":
+            return [small_value(rng) for _ in range(m.ELEMENTS)]
+        row = random_fp8_row(rng)
+        for number, element in enumerate(TARGET_ELEMENTS):
+            row[element] = pairs[number][head][1]
+        return row
+
+    case.user(1, 2, stream, row=exact_row)
     return case
 
 

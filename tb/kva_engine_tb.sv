@@ -232,9 +232,12 @@ module kva_engine_tb;
   int          r_user_beats [0:MAX_DESC-1];
   int          inject_beat;
   int          extra_users;
+  bit          arready_hold;
 
+  // The memory decodes address bits 19:6 only, as a 1 MB memory repeats over the
+  // address space, while ARADDR is checked in full against the descriptor's base
   always @(posedge clk) begin : axi_subordinate
-    int index;
+    longint index;
     int expected_len;
     int remaining;
     logic [39:0] expected_addr;
@@ -321,7 +324,7 @@ module kva_engine_tb;
 
       burst_head <= head_now;
       burst_count <= count_now;
-      axi_arready <= releasing || chance(arready_percent);
+      axi_arready <= releasing || (!arready_hold && chance(arready_percent));
       burst_beat <= beat_now;
 
       // Offer the next read beat
@@ -335,11 +338,11 @@ module kva_engine_tb;
         if (r_total + (axi_rvalid && axi_rready ? 1 : 0) == inject_beat) begin
           axi_rresp <= 2'b10;
         end
-        if (index >= MEM_WORDS || memory[index][519]) begin
-          fail($sformatf("read of memory word %0d outside the case's memory image", index));
+        if (memory[index % MEM_WORDS][519]) begin
+          fail($sformatf("read of memory word %0d outside the case's memory image", index % MEM_WORDS));
           axi_rdata <= '0;
         end else begin
-          axi_rdata <= memory[index][511:0];
+          axi_rdata <= memory[index % MEM_WORDS][511:0];
         end
       end else begin
         axi_rvalid <= 1'b0;
@@ -924,6 +927,33 @@ module kva_engine_tb;
     #(clk_period * 0.3);
     rst_n = 1'b0;
     note("rst_n asserted");
+
+    // Check the handshake outputs between edges, before the synchronizer has seen the reset
+    #(clk_period * 0.2);
+    if (axi_arvalid || axi_rready || cand_ready || res_valid) begin
+      fail($sformatf("handshake outputs arvalid %0b rready %0b cand_ready %0b res_valid %0b still high after rst_n fell",
+                     axi_arvalid, axi_rready, cand_ready, res_valid));
+    end
+  endtask
+
+  // Pulse rst_n across a single clk edge; the handshake outputs must stay low
+  // until the synchronizer has released the core, two edges after the rise
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    note("rst_n pulsed low across one clk edge");
+    for (int edge_count = 0; edge_count < 3; edge_count++) begin
+      #(clk_period * 0.2);
+      if (axi_arvalid || axi_rready || cand_ready || res_valid) begin
+        fail($sformatf("handshake outputs arvalid %0b rready %0b cand_ready %0b res_valid %0b high %0d edges after a short rst_n pulse",
+                       axi_arvalid, axi_rready, cand_ready, res_valid, edge_count));
+      end
+      @(posedge clk);
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -941,6 +971,9 @@ module kva_engine_tb;
     spacing_transition_user = -1;
     inject_beat = -1;
     case_name = name;
+
+    // Run APB at 2.5 ns to shorten the 512 bias writes, except where the APB reset is tested
+    pclk_period = name == "reset_apb" ? 10.0 : 2.5;
     case (name)
       "workload": begin
         check_spacing = 1'b1;
@@ -1186,9 +1219,33 @@ module kva_engine_tb;
     join_none
     while (r_total < 300) @(posedge clk);
     if (result_index != 0) fail("bench: results before the mid-fetch reset");
-    core_reset_event("in mid-fetch");
 
-    // Pass 2, reset inside a candidate once results flow
+    // Hold axi_arready low so that rst_n falls under a pending read request
+    arready_hold = 1'b1;
+    for (int wait_count = 0; wait_count < 2000 && !(axi_arvalid && !axi_arready); wait_count++) @(posedge clk);
+    if (!(axi_arvalid && !axi_arready)) fail("bench: no read request pending before the mid-fetch reset");
+    note("read request held pending by axi_arready");
+    core_reset_event("in mid-fetch");
+    arready_hold = 1'b0;
+
+    // Pass 2, a one-edge reset pulse under a pending read request
+    push_abort = 1'b0;
+    fork
+      push_from(0);
+    join_none
+    while (r_total < 100) @(posedge clk);
+    push_abort = 1'b1;
+    while (push_running) @(posedge clk);
+    arready_hold = 1'b1;
+    for (int wait_count = 0; wait_count < 2000 && !(axi_arvalid && !axi_arready); wait_count++) @(posedge clk);
+    if (!(axi_arvalid && !axi_arready)) fail("bench: no read request pending before the reset pulse");
+    pulse_core_reset();
+    arready_hold = 1'b0;
+    wait_cycles(20);
+    read_expect(REG_STATUS, 32'h0000_031E, 32'h0, "STATUS after a short rst_n pulse");
+    read_expect(REG_USERS, 32'hFFFF_FFFF, 32'h0, "USERS after a short rst_n pulse");
+
+    // Pass 3, reset inside a candidate once results flow
     push_abort = 1'b0;
     fork
       push_from(0);
@@ -1198,7 +1255,7 @@ module kva_engine_tb;
     if (cand_accepted >= cand_total) note("bench: every candidate was taken before the results began");
     core_reset_event("in mid-candidate");
 
-    // Pass 3, the whole case without writing the bias table again
+    // Pass 4, the whole case without writing the bias table again
     run_case(1'b0);
     finish_checks(32'h0, users);
   endtask
@@ -1416,6 +1473,7 @@ module kva_engine_tb;
     push_running = 1'b0;
     push_next = 0;
     extra_users = 0;
+    arready_hold = 1'b0;
     ar_total = 0;
     r_total = 0;
     results_in_apb_reset = 0;
@@ -1459,13 +1517,13 @@ module kva_engine_tb;
     end
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("pclk_ns=%f", pclk_period)) pclk_period = 10.0;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h1;
     if (!$value$plusargs("pclk_phase_ns=%f", pclk_phase)) pclk_phase = 3.1 + 0.01 * real'(random_below(500));
     long_stall_cycles = longint'(10000.0 / clk_period + 0.999);
     watchdog_idle = longint'(10000.0 / clk_period) + 20000;
     if (!$value$plusargs("max_cycles=%d", watchdog_total)) watchdog_total = 600000;
     configure(test_name);
+    if ($value$plusargs("pclk_ns=%f", pclk_period)) note("pclk period from +pclk_ns");
     if ($value$plusargs("case=%s", case_override)) case_name = case_override;
     note($sformatf("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test_name, seed, clk_period,
                    pclk_period, pclk_phase));
