@@ -72,12 +72,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Scan ports outside shift
 # The scan inputs reach only the flops' scan inputs, which scan_en = 0 deselects here,
-# and the hops between tiles carry only shifted data, so neither is timed in this mode.
+# so they are not timed in this mode.
 set_input_delay {*}$core_side -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
 set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_pins gen_tile*/scan_in*]
 # The scan outputs carry only shifted data, which the tester samples in shift at 10 ns.
 # In this mode they are not observed, and chain k ends in the easternmost tile,
 # 900 um from its pin, so the path to the pin is not timed here.
+set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
+set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]

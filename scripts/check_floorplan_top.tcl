@@ -211,7 +211,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set spine_heads {0 4 1 5 2 6 3 7}
+set spine_heads {0 4 5 1 2 6 7 3}
 set chained 0
 set good_chains 0
 set chain_text {}

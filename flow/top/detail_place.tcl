@@ -3,11 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] load.tcl]
 load_stage 3_1_global
 
-# Repair slew, load and fanout, scan_en's tree included
+# Repair slew, load and fanout, scan_en's tree included, then setup at the slow corner
 estimate_parasitics -placement
 repair_design
-
-# Repair setup at the slow corner on placement parasitics
 repair_timing -setup -verbose
 
 # Legalize

@@ -132,10 +132,26 @@ set band_low [expr {$core_margin + 1.0}]
 set band_results [expr {$lower_y + 0.2 * $tile_height}]
 set band_axi $upper_y
 set band_high [expr {$die_height - $core_margin - 1.0}]
-set_io_pin_constraint -pin_names $west_test -region left:$band_low-[expr {$band_results - 1.0}]
-set_io_pin_constraint -pin_names [ports_matching res_*] -region left:$band_results-[expr {$lower_y + $tile_height}]
-set_io_pin_constraint -pin_names [ports_matching axi_*] -region left:[expr {$lower_y + $tile_height}]-$band_axi
-set_io_pin_constraint -pin_names [ports_matching cand_*] -region left:$band_axi-$band_high
+
+# Spread a group evenly over its band, alternating M4 and M6. Packed by wire length,
+# the 516 result pins took 28 um of a band of 86, and their registers could not all
+# stand beside them.
+proc spread_pins {names low high} {
+  set names [lsort -dictionary $names]
+  set count [llength $names]
+  set step [expr {($high - $low) / max(1, $count)}]
+  set index 0
+  foreach name $names {
+    set y [expr {$low + ($index + 0.5) * $step}]
+    set layer [expr {$index % 2 ? "M6" : "M4"}]
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+    incr index
+  }
+}
+spread_pins $west_test $band_low [expr {$band_results - 1.0}]
+spread_pins [ports_matching res_*] $band_results [expr {$lower_y + $tile_height}]
+spread_pins [ports_matching axi_*] [expr {$lower_y + $tile_height}] $band_axi
+spread_pins [ports_matching cand_*] $band_axi $band_high
 
 # APB, irq and its clock and reset on the south edge of the interface region
 set apb_pins [concat [ports_matching apb_*] [ports_matching irq] [ports_matching pclk] [ports_matching presetn]]

@@ -172,7 +172,7 @@ proc port_cells {bterm} {
 
 set core_box [$block getCoreArea]
 set pinned {}
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$hold_port_registers ? [$block getBTerms] : {}}] {
   if {![regexp {^(axi_|cand_|res_|apb_|irq)} [$bterm getName]]} {
     continue
   }
@@ -247,12 +247,14 @@ foreach inst [members "u_gather.*" "u_gather.g_column*"] {
     lappend output_buffer $inst
   }
 }
+if {$fence_interfaces} {
 fence interface_result $output_buffer \
   [$core_box xMin] [$core_box yMin] $interface_east $result_axi
 fence interface_axi [members "u_axi_reader.*"] \
   [$core_box xMin] $result_axi $interface_east $axi_cand
 fence interface_cand [members "u_cand_in.*"] \
   [$core_box xMin] $axi_cand $interface_east [$core_box yMax]
+}
 
 # Place
 global_placement -timing_driven -density $place_density
@@ -444,9 +446,18 @@ foreach inst [$block getInsts] {
   }
 }
 set columns [expr {[dict size $tiles] / 2}]
+# Visit the columns west to east, turning at each column, so that every hop between
+# tiles is across the spine or along one row (the diagonal hops missed 680 ps in the
+# functional mode by up to 97 ps)
 set spine_order {}
 for {set column 0} {$column < $columns} {incr column} {
-  lappend spine_order [dict get $tiles $column] [dict get $tiles [expr {$column + $columns}]]
+  set lower [dict get $tiles $column]
+  set upper [dict get $tiles [expr {$column + $columns}]]
+  if {$column % 2} {
+    lappend spine_order $upper $lower
+  } else {
+    lappend spine_order $lower $upper
+  }
 }
 puts "scan: tile order [lmap inst $spine_order {$inst getName}]"
 for {set k 0} {$k < $scan_chains} {incr k} {

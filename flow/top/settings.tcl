@@ -58,3 +58,10 @@ set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
 set place_density 0.45
 
 set_thread_count 4
+
+# Placement guidance of the interface: port registers held at their pins, and each
+# interface's logic fenced beside its pins. Both are off: with them on, the fenced
+# regions overfilled once timing-driven placement inflated the cells by 69%, and
+# legalization moved cells up to 196 um (runs R08 to R12).
+set hold_port_registers 1
+set fence_interfaces 0
