@@ -4,7 +4,7 @@
 
 XCHECK_DIR := build/xcheck
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-XCHECK_CELLS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+XCHECK_CELLS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 .PHONY: xcheck
 xcheck: $(XCHECK_DIR)/result.txt
