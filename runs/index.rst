@@ -1,0 +1,184 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with placement parasitics and ideal clocks unless the
+record says otherwise; hold is at the same corner before any hold repair.
+Area is standard-cell area without the macros. Overflow and DRC stay blank
+until a level is routed. Every figure that rests on the SRAM's typical-only
+view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 12 9 9 9 7 6 10 22
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R01
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r01-cell-count`
+   * - R02
+     - tile
+     - placement
+     - -162.1
+     - -17.7
+     - 
+     - 
+     - 
+     - 12,670
+     - :doc:`r02-tile-placement`
+   * - R03
+     - lane
+     - synthesis
+     - -74
+     - 
+     - 
+     - 
+     - 
+     - 4,136
+     - :doc:`r03-lane-stages`
+   * - R04
+     - tile
+     - placement
+     - -110.6
+     - -2.34
+     - 
+     - 
+     - 
+     - 6,761
+     - :doc:`r02-tile-placement`
+   * - R05
+     - tile
+     - placement
+     - +12.8
+     - 0
+     - 
+     - 
+     - 
+     - 6,690
+     - :doc:`r02-tile-placement`
+   * - R06
+     - engine
+     - placement
+     - -872
+     - -286
+     - +10.5
+     - 
+     - 
+     - 17,447
+     - :doc:`r04-top-placement`
+   * - R07
+     - engine
+     - placement
+     - -216.2
+     - -77.5
+     - -3.4
+     - 
+     - 
+     - 14,060
+     - :doc:`r04-top-placement`
+   * - R08
+     - engine
+     - placement
+     - -726.6
+     - -12.4
+     - -3.5
+     - 
+     - 
+     - 13,938
+     - :doc:`r04-top-placement`
+   * - R09
+     - engine
+     - placement
+     - -1388
+     - -17.1
+     - -7.6
+     - 
+     - 
+     - 14,280
+     - :doc:`r04-top-placement`
+   * - R10
+     - engine
+     - placement
+     - -335.6
+     - -45.5
+     - -7.6
+     - 
+     - 
+     - 14,668
+     - :doc:`r04-top-placement`
+   * - R11
+     - engine
+     - placement
+     - -1107.9
+     - -202.6
+     - -7.5
+     - 
+     - 
+     - 15,186
+     - :doc:`r04-top-placement`
+   * - R12
+     - engine
+     - placement
+     - -4881
+     - -1434
+     - -7.6
+     - 
+     - 
+     - 24,010
+     - :doc:`r04-top-placement`
+   * - R13a
+     - engine
+     - placement
+     - -176.2
+     - -67.9
+     - +4.1
+     - 
+     - 
+     - 14,492
+     - :doc:`r04-top-placement`
+   * - R13
+     - engine
+     - placement
+     - +14.1
+     - 0
+     - -7.6
+     - 
+     - 
+     - 14,111
+     - :doc:`r04-top-placement`
+   * - R14
+     - engine
+     - RTL, four-state
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r05-reset-xcheck`
+   * - R15
+     - both
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r06-mutants`

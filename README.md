@@ -1,0 +1,87 @@
+# Falconet-KVA
+
+Falconet-KVA is the cached key/value history attention engine of a generative
+recommendation inference accelerator, built in ASAP7 for a 680 ps core clock
+(1.47 GHz) at the slow corner (SS, 0.63 V, 100 C). An engine holds eight head
+tiles (`kva_tile`, one hardened partition placed eight times, each with eight
+256x128 SRAMs) and a top level (`kva_engine`) with an AXI4 read manager, a
+512-bit candidate input, a 512-bit result gather, the microbatch scheduler and
+APB registers. For every candidate each tile forms the query's dot product
+with every cached key of its head, adds a relative-position bias, applies SiLU,
+scales by 1/n and accumulates the weighted values in 40-bit fixed point.
+
+![placed tile](doc/images/kva_tile_place.png)
+
+The placed head tile, 216 x 108 um: key SRAMs in facing pairs on the west,
+value SRAMs on the east, the lane between them and the port registers along
+the north edge that faces the spine (run R05, drawn by `make tile-image`).
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size and meet the core clock at placement. The top has no clock tree, routing
+or GDS yet, and no whole sign-off run has been made at the top.
+
+## Targets and results
+
+Figures are from commit `COMMIT` unless stated; the run names refer to
+[runs/index.rst](runs/index.rst).
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| core clock at SS, tile, placed | WNS >= -34 ps | +12.8 ps | R05 | met at placement |
+| core clock at SS, engine top, placed | WNS >= -34 ps | +14.1 ps | R13 | met at placement |
+| cells, eight tiles and top | about 320,000 | 324,402 synthesized | R01 | met |
+| SRAM macros | 64 | 64 | R01 | met |
+| tile utilization (cells over core less macros) | 63% | 60.9% | R05 | before tree and hold repair |
+| tile outline | 2:1 | 216.0 x 108.0 um | R05 | met |
+| top aspect, channels | about 3:1, at most 12 um | 3.0:1, 10.4 um | R13 | met |
+| SLVT share of cells, tile | at most 32% | 11.0% placed | R05 | met at placement |
+| throughput, `bench_candidates_per_kcycle` | at least 3.6 | 1.949 | R01 | open: one lane |
+| bench, RTL | every run passes | 11 of 11 runs | bench | met |
+| mutants, engine and tile | 26 of 30, 14 of 20 | 26 and 17; 26 and 18 | R15 | met |
+| equivalence, placed tile against RTL | proved | proved | R05 | met |
+| no control output unknown after reset | none | none | R14 | met |
+| hold uncertainty 5 ps, transition 120 / 60 ps, IR drop 3% | | not run | | open |
+| DRC, LVS, antennas | | not run | | open |
+
+## What is closed and what is open
+
+Closed: the specification, interface and design review; the reference model
+and its cases; the RTL of both levels at full size with `LANES` = 1; the
+self-checking bench (eleven runs, every result bit-exact); synthesis of both
+levels; the floorplan, power grid, scan insertion and placement of both
+levels; the tile's abstract and timing views; the floorplan checks; the
+four-state reset check; equivalence of the placed tile.
+
+Open, each listed in `signoff/pending` or below: the throughput goal, which
+needs two lanes; coverage; the top's clock tree, hold repair, routing, GDS and
+whole sign-off; the scan shift simulation; flat timing across the hierarchy;
+IR drop at the top; the B0 ECO.
+
+## Using the repository
+
+You need the installed tools named in [tools/README.rst](tools/README.rst),
+the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, default
+`/opt/orfs/flow`) and the sign-off command `signoff`, which is the project's
+sign-off: only its SIGNOFF PASS counts as signed off.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+Other targets: `make cases` regenerates the bench cases from the reference
+model, `make layout` builds both levels as far as the flow goes, and
+`make xcheck`, `make early` and `make check-floorplan` run single checks.
+Build output goes to `build/`.
+
+| folder | content |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file; `kva_pkg.sv` holds `LANES` |
+| `model/` | bit-exact reference model and the case generator |
+| `tb/`, `tests/` | top-level bench, cases, unit benches, the four-state check |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout stages of the tile and the top |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `designs/` | design descriptions for sign-off |
+| `tools/` | everything that names the team's tools |
+| `runs/` | run table and records |
