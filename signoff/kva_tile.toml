@@ -72,3 +72,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Inputs that the one-lane tile does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "mb_lanes[1]", "mb_lanes[2]", "mb_recip[12]", "mb_recip[13]", "mb_recip[14]", "mb_recip[15]"]
+reason = "test_mode has no reset bypass to drive in the tile and stays for the common test interface; mb_lanes bits 1 and 2 select lanes that LANES = 1 does not build; 1/n of n from 1 to 512 has sign 0 and exponent field 118 to 127, so bits 15 to 12 of mb_recip are constant and the lane reads bits 11 to 0"

@@ -5,4 +5,8 @@ source $::env(FLOW_DIR)/common/platform.tcl
 read_physical
 read_def $::env(TILE_BUILD)/3_place.def
 
-save_image -resolution 0.1 $::env(TILE_BUILD)/3_place.png
+# Draw cells and macros without the supply wires
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(IMAGE_PNG)

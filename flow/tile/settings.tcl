@@ -49,3 +49,30 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set clock_sink_slew 50
+set clock_skew_limit 25
+# SRAM clocks lead the mean register clock by this much
+set sram_clock_lead 100
+set sram_clock_window 15
+set sram_clock_delay_cell BUFx2_ASAP7_75t_R
+set sram_clock_gate_cell ICGx2_ASAP7_75t_R
+set sram_clock_driver_cell BUFx12f_ASAP7_75t_R
+set sram_branch_cell BUFx12f_ASAP7_75t_R
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Repair behind the tree
+set data_slew_margin 30
+set scan_enable_root_cell BUFx12f_ASAP7_75t_R
+set setup_margin 10
+# Sign-off's extraction reads about 4 ps slower than the router's
+set routed_setup_margin 5
+set hold_margin 8
+
+# Fill
+# Each threshold flavour needs fillers of its own
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -11,9 +11,14 @@ foreach lib [corner_libs $corner] {
 read_db $::env(TILE_BUILD)/$::env(VIEW_STAGE).odb
 
 # Read the constraints without the driving cell, which would add its delay to every arc
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Time the routed tile on its extracted parasitics
+read_spef $::env(TILE_BUILD)/final.spef
+report_worst_slack -max
+report_worst_slack -min
 
 # Write the timing view
 write_timing_model -library_name kva_tile_$corner $::env(TILE_BUILD)/kva_tile_$corner.lib
