@@ -7,14 +7,13 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := help
 .PHONY: help cases model-test unit-test function bench-tile bench-engine \
-	layout check-floorplan check-slack early ci ci-function ci-layout ci-checks \
-	signoff clean
+	layout check-floorplan check-slack check-routing early ci ci-function ci-layout ci-checks \
+	clean
 
 help:
 	@echo "make ci          what CI runs: model, unit benches, sign-off's function checks,"
 	@echo "                 synthesis, layout as far as the flow goes, floorplan and slack"
 	@echo "                 checks, early sign-off, equivalence, the four-state reset check"
-	@echo "make signoff     every level from a clean build, then the whole sign-off"
 	@echo "make cases       regenerate tests/cases from the reference model"
 
 # Tool-specific rules
@@ -48,30 +47,34 @@ bench-engine:
 
 function: bench-engine bench-tile
 
-# Layout as far as the flow goes: the tile, its views, then the top on them
-layout: tile-place tile-views top-place
+# Layout as far as the flow goes: the tile to GDS, its views, then the top on them
+layout: tile-gds tile-views top-place
 
 check-floorplan: tile-check-floorplan top-check
 
-check-slack: build/kva_tile/3_place.odb build/kva_engine/3_place.odb
-	$(PYTHON) scripts/check_slack.py --log build/kva_tile/logs/3_2_detail_place.log --key kva_tile-placed-setup
+check-slack: build/kva_tile/final.def build/kva_engine/3_place.odb
+	$(PYTHON) scripts/check_slack.py --log build/kva_tile/logs/5_2_route.log --key kva_tile-routed-slack
 	$(PYTHON) scripts/check_slack.py --log build/kva_engine/logs/3_place.log --key kva_engine-placed-setup
+
+# Router markers and routing of the tile, by sign-off's own check
+check-routing: build/kva_tile/final.def
+	signoff run signoff/kva_tile.toml --only routing,placement,macros,grid --out build/signoff/kva_tile.routing
 
 # Constraints and taps on each level's placed layout
 early: build/kva_tile/3_place.def build/kva_engine/3_place.def
 	signoff run signoff/kva_tile.toml --early build/kva_tile/3_place.def --out build/signoff/kva_tile.early
 	signoff run signoff/kva_engine.toml --early build/kva_engine/3_place.def --out build/signoff/kva_engine.early
 
-# CI: function checks beside the layout, then the checks on the layout
+# CI: function checks beside the layout, then the checks that read the layout
 ci-function: model-test unit-test function
 
-ci-layout: layout check-floorplan check-slack eqcheck-tile-placed
+ci-layout: layout check-floorplan check-slack equiv-tile
 
-ci-checks: early xcheck
+ci-checks: early xcheck scan-tile check-routing
 
 ci:
-	$(MAKE) --output-sync=target -j2 ci-function ci-layout
-	$(MAKE) ci-checks
+	$(MAKE) -k --output-sync=target -j2 ci-function ci-layout
+	$(MAKE) -k ci-checks
 
 clean:
 	rm -rf build/*

@@ -62,7 +62,7 @@ covers it. Where the covering run does not exist yet, the row says so.
        the taps. The bank-full count equals the farthest tile's latency as
        built.
      - RTL assertion from each read handshake to the farthest second-half
-       write; placed timing of the spine.
+       write (six edges as built); placed timing of the spine (run R13).
    * - DR-6
      - critical
      - User A (``n`` = 512) then user B (``n`` = 1): B's result is ready before
@@ -95,14 +95,15 @@ covers it. Where the covering run does not exist yet, the row says so.
        unrelated.
      - ``pclk`` is defined in every mode and related to ``clk`` in shift, with
        a lockup latch at each end of the ``pclk`` segment.
-     - Sign-off timing in ``shift`` and ``capture``; scan shift simulation.
-       Not run yet.
+     - Sign-off timing in ``shift`` and ``capture`` (not run yet at the top);
+       the scan shift simulation (tile only so far).
    * - DR-10
      - critical
      - A scan flop stage at SS needs 814 ps for 600 ps of logic.
      - The stage budget is about 470 ps. The bias joins the adder tree and the
        lane latency is counted from the tile's pin.
-     - Placed timing at SS within 5% of the period.
+     - Placed timing at SS within 5% of the period: tile +12.8 ps (run
+       R05), top +14.1 ps (run R13).
    * - DR-11
      - major
      - The macro's Liberty charges its clock energy on every edge, so an
@@ -123,7 +124,8 @@ covers it. Where the covering run does not exist yet, the row says so.
        a tile sized to 63% of the free area.
      - Utilization is defined as cell area over the core less the macros. The
        floorplan check prints both readings.
-     - Floorplan check in CI.
+     - Floorplan check in CI, which prints both readings (61.3% and 80.9%
+       on the placed tile).
    * - DR-14
      - minor
      - A history base such as 0x10040 makes every 4 KB burst cross a page.

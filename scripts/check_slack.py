@@ -25,24 +25,35 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    # Read the last worst-slack line of the log
+    # Read the worst setup slack: the placement report's line, or the per-corner
+    # figures that the later stages print; hold comes from the figures alone
     try:
         text = open(args.log).read()
     except OSError as error:
         print(f"check_slack: FAIL, cannot read {args.log}: {error}")
         return 1
-    found = re.findall(r"^worst slack max (\S+)", text, flags=re.M)
-    if not found:
-        print(f"check_slack: FAIL, no 'worst slack max' line in {args.log}")
+    setup = re.findall(r"^worst slack max (\S+)", text, flags=re.M)
+    setup += re.findall(r"^figures \S+ \w+: setup WNS (\S+) ps", text, flags=re.M)
+    hold = re.findall(r"^figures \S+ \w+: setup WNS \S+ ps, TNS \S+ ps, hold worst (\S+) ps", text, flags=re.M)
+    if not setup:
+        print(f"check_slack: FAIL, no setup slack line in {args.log}")
         return 1
     try:
-        slack = float(found[-1])
+        if re.search(r"^figures ", text, flags=re.M):
+            slack = min(float(value) for value in setup[-2:])
+            hold_slack = min(float(value) for value in hold[-2:]) if hold else None
+        else:
+            slack = float(setup[-1])
+            hold_slack = None
     except ValueError:
-        print(f"check_slack: FAIL, unreadable slack '{found[-1]}' in {args.log}")
+        print(f"check_slack: FAIL, unreadable slack in {args.log}: {setup[-2:]} {hold[-2:]}")
         return 1
+    if hold_slack is not None:
+        print(f"check_slack: {args.key} worst hold slack {hold_slack:.2f} ps")
+        slack = min(slack, hold_slack)
 
     # Judge it
-    print(f"check_slack: {args.key} worst setup slack {slack:.2f} ps from {args.log}")
+    print(f"check_slack: {args.key} worst slack {slack:.2f} ps from {args.log}")
     if slack >= 0:
         print("check_slack: PASS")
         return 0
