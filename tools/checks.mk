@@ -23,3 +23,47 @@ $(XCHECK_DIR)/result.txt: $(XCHECK_DIR)/files.f $(RTL_SOURCES)
 	  status=$$?; grep -E "^(XCHECK|xcheck)" $(XCHECK_DIR)/xcheck.log | tail -20; \
 	  if [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log; then \
 	    echo pass > $@; else echo "xcheck: FAIL (exit $$status)"; tail -5 $(XCHECK_DIR)/xcheck.log; exit 1; fi
+
+# Scan shift simulation through every chain of the routed tile netlist
+#
+#   make scan-tile
+# The netlist mixes three threshold voltages and the kit models only one, so
+# copies of the models under the other names are made in the build folder. The
+# simulator refuses an instance named like a net, as the scan enable's buffers
+# are, so the copy of the netlist renames those instances.
+
+SCAN_DIR := build/scan
+
+# The models take their inputs through delayed_* nets that only their timing checks
+# drive; without timing checks each is tied to its pin here, the data pins 10 ps late
+# so that a flop samples its neighbour's old value at a shared edge.
+$(SCAN_DIR)/cells_%.v: $(wildcard $(KIT_MODELS)/*.v)
+	@mkdir -p $(@D)
+	cat $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v \
+	  | awk '/^primitive/{keep=("$*" == "R")} /^primitive/ && !keep {skip=1} !skip{print} /^endprimitive/{skip=0}' \
+	  | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  | $(PYTHON) -c 'import re, sys; print(re.sub(r"^(\s*)wire (delayed_[A-Za-z]+(?:, *delayed_[A-Za-z]+)*);", lambda m: m.group(1) + " ".join(("wire %s = %s;" if n == "delayed_CLK" else "wire %s; assign #(0.01) %s = %s;") % ((n, n[8:]) if n == "delayed_CLK" else (n, n, n[8:])) for n in re.split(r", *", m.group(2))), sys.stdin.read(), flags=re.M), end="")' > $@
+
+$(SCAN_DIR)/tile/files.f: $(SCAN_DIR)/cells_R.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tests/scan/kva_tile_scan_tb.sv | build/kva_tile/final.v
+	@mkdir -p $(@D)
+	echo $(SCAN_DIR)/cells_R.v > $@
+	echo $(SCAN_DIR)/cells_L.v >> $@
+	echo $(SCAN_DIR)/cells_SL.v >> $@
+	echo sim/fakeram_256x128.sv >> $@
+	grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" build/kva_tile/final.v | sort -u \
+	  | awk '{print "module " $$1 "();\nendmodule"}' > $(@D)/physical.v
+	echo $(@D)/physical.v >> $@
+	sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+\s+)(scan_en_tree_)/\1u_\2/' build/kva_tile/final.v > $(@D)/netlist.v
+	echo $(@D)/netlist.v >> $@
+	echo tests/scan/kva_tile_scan_tb.sv >> $@
+
+.PHONY: scan-tile
+scan-tile: $(SCAN_DIR)/tile/result.txt
+
+$(SCAN_DIR)/tile/result.txt: $(SCAN_DIR)/tile/files.f
+	@echo "scan: shift through every chain of the routed tile"
+	flops=$$(grep -c "^ *SDF" build/kva_tile/final.v); \
+	poppy sim -f $< --top kva_tile_scan_tb -nospecify --threads 4 +flops=$$flops > $(@D)/scan.log 2>&1; \
+	  status=$$?; grep -E "^(SCAN|scan)" $(@D)/scan.log | tail -20; \
+	  if [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(@D)/scan.log; then echo pass > $@; \
+	  else echo "scan: FAIL (exit $$status)"; tail -5 $(@D)/scan.log; exit 1; fi

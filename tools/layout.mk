@@ -47,21 +47,56 @@ tile-check-floorplan: $(TILE_BUILD)/3_place.def
 # Picture of the placed tile in OpenROAD, which reads the DEF
 tile-image: $(TILE_BUILD)/3_place.def
 	@mkdir -p $(TILE_LOGS)
-	QT_QPA_PLATFORM=offscreen $(TILE_ENV) openroad -no_init -no_splash -exit \
-		-log $(TILE_LOGS)/image.log $(TILE_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen $(TILE_ENV) IMAGE_RESOLUTION=0.12 IMAGE_PNG=$(TILE_BUILD)/kva_tile_place_full.png \
+		openroad -no_init -no_splash -exit -log $(TILE_LOGS)/image.log $(TILE_FLOW)/image.tcl
+	convert $(TILE_BUILD)/kva_tile_place_full.png -resize 900x -colors 64 $(TILE_BUILD)/kva_tile_place.png
 
-# Abstract and timing views, one corner a session, from the latest tile stage
-TILE_VIEW_STAGE ?= 3_place
+# Clock tree, repair, routing and fill, each from the stage before
+TILE_STAGE_DEPS := flow/common/platform.tcl $(TILE_FLOW)/settings.tcl $(TILE_SDC)
+# Detailed routing takes 8 threads when the machine is otherwise quiet
+ROUTE_THREADS ?= 8
+
+$(TILE_BUILD)/4_1_cts.odb: $(TILE_FLOW)/4_1_cts.tcl $(TILE_BUILD)/3_place.odb $(TILE_STAGE_DEPS)
+	$(call run_stage,4_1_cts)
+
+$(TILE_BUILD)/4_2_repair.odb: $(TILE_FLOW)/4_2_repair.tcl $(TILE_BUILD)/4_1_cts.odb $(TILE_STAGE_DEPS)
+	$(call run_stage,4_2_repair)
+
+$(TILE_BUILD)/5_1_global_route.odb: $(TILE_FLOW)/5_1_global_route.tcl $(TILE_BUILD)/4_2_repair.odb $(TILE_STAGE_DEPS)
+	$(call run_stage,5_1_global_route)
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef &: \
+		$(TILE_FLOW)/5_2_route.tcl $(TILE_BUILD)/5_1_global_route.odb $(TILE_STAGE_DEPS)
+	@mkdir -p $(TILE_LOGS)
+	$(TILE_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+		-log $(TILE_LOGS)/5_2_route.log $(TILE_FLOW)/5_2_route.tcl
+
+# Merge the cells' layouts into the routed DEF in KLayout
+$(TILE_BUILD)/final.gds: $(TILE_FLOW)/5_3_gds.py $(TILE_BUILD)/final.def
+	@mkdir -p $(TILE_LOGS)
+	$(TILE_ENV) klayout -zz -r $(TILE_FLOW)/5_3_gds.py -rd def=$(TILE_BUILD)/final.def -rd gds=$@ \
+		> $(TILE_LOGS)/5_3_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/5_3_gds.log; exit 1; }
+	@tail -3 $(TILE_LOGS)/5_3_gds.log
+
+.PHONY: tile-cts tile-repair tile-global-route tile-route tile-gds
+tile-cts: $(TILE_BUILD)/4_1_cts.odb
+tile-repair: $(TILE_BUILD)/4_2_repair.odb
+tile-global-route: $(TILE_BUILD)/5_1_global_route.odb
+tile-route: $(TILE_BUILD)/final.def
+tile-gds: $(TILE_BUILD)/final.gds
+
+# Abstract and timing views, one corner a session, from the routed tile and its parasitics
+TILE_VIEW_STAGE ?= final
 TILE_VIEW_SDC := $(TILE_BUILD)/kva_tile_views.sdc
 
 $(TILE_VIEW_SDC): $(TILE_SDC)
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(TILE_BUILD)/kva_tile_%.lib: $(TILE_FLOW)/4_views.tcl $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC)
+$(TILE_BUILD)/kva_tile_%.lib: $(TILE_FLOW)/6_views.tcl $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/final.spef $(TILE_VIEW_SDC)
 	@mkdir -p $(TILE_LOGS)
 	$(TILE_ENV) VIEW_CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_VIEW_SDC) \
-		$(PNR) -no_init -no_splash -threads 4 -exit -log $(TILE_LOGS)/4_views_$*.log $(TILE_FLOW)/4_views.tcl
+		$(PNR) -no_init -no_splash -threads 4 -exit -log $(TILE_LOGS)/6_views_$*.log $(TILE_FLOW)/6_views.tcl
 
 $(TILE_BUILD)/kva_tile.lef: $(TILE_BUILD)/kva_tile_slow.lib
 

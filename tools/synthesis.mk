@@ -23,7 +23,7 @@ export SYN_LIBS
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv)
 TILE_RTL_SOURCES := $(wildcard rtl/*.sv rtl/common/*.sv rtl/tile/*.sv)
 
-.PHONY: syn syn-tile syn-engine syn-lanes eqcheck-tile eqcheck-tile-placed
+.PHONY: syn syn-tile syn-engine syn-lanes equiv-tile-synth equiv-tile
 .SECONDARY:
 syn: syn-tile syn-engine
 syn-tile: $(SYN_DIR)/kva_tile/synth.v $(SYN_DIR)/kva_tile/cells.txt
@@ -81,7 +81,7 @@ $(SYN_DIR)/lanes_%/kva_engine/synth.v: $(SYN_DIR)/lanes_%/kva_engine/files.f con
 # The checker refuses links and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below.
 EQ_TILE := $(SYN_DIR)/kva_tile/eq
-eqcheck-tile: $(EQ_TILE)/result.txt
+equiv-tile-synth: $(EQ_TILE)/result.txt
 
 $(EQ_TILE)/in/ref.v: $(SYN_DIR)/kva_tile/files.f $(TILE_RTL_SOURCES)
 	@mkdir -p $(@D)
@@ -103,16 +103,17 @@ $(EQ_TILE)/result.txt: $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/net.v $(EQ_TILE)/job.ya
 	cd $$(realpath $(EQ_TILE)) && /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; exit $$status
 
-# Tile equivalence, placed netlist (scan stitched, repaired) against RTL
-EQ_PLACED := build/kva_tile/eq_place
-eqcheck-tile-placed: $(EQ_PLACED)/result.txt
+# Tile equivalence, the flow's last netlist (scan stitched, tree, repairs, routed) against RTL
+TILE_LAST_NETLIST ?= build/kva_tile/final.v
+EQ_PLACED := build/kva_tile/eq_final
+equiv-tile: $(EQ_PLACED)/result.txt
 
 $(EQ_PLACED)/in/ref.v: $(EQ_TILE)/in/ref.v
 	@mkdir -p $(@D)
 	cp $< $@
 	cp $<.boxes $@.boxes 2>/dev/null || true
 
-$(EQ_PLACED)/in/net.v: build/kva_tile/3_place.v tools/strip_ports.py
+$(EQ_PLACED)/in/net.v: $(TILE_LAST_NETLIST) tools/strip_ports.py
 	@mkdir -p $(@D)
 	$(PYTHON) tools/strip_ports.py scan_out < $< > $@
 
@@ -123,6 +124,6 @@ $(EQ_PLACED)/job.yaml: tools/eqcheck_tile.yaml $(SYN_DIR)/kva_tile/synth.v
 	sed -e 's|@LIBS@|$(shell echo $(SYN_LIBS) | sed "s/ /, /g")|' $< > $@
 
 $(EQ_PLACED)/result.txt: $(EQ_PLACED)/in/ref.v $(EQ_PLACED)/in/net.v $(EQ_PLACED)/job.yaml
-	@echo "eqcheck: placed kva_tile netlist against RTL"
+	@echo "eqcheck: the last kva_tile netlist against RTL"
 	cd $$(realpath $(EQ_PLACED)) && /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; exit $$status
