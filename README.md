@@ -17,8 +17,11 @@ value SRAMs on the east, the lane between them and the port registers along
 the north edge that faces the spine (run R05, drawn by `make tile-image`).
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size and meet the core clock at placement. The top has no clock tree, routing
-or GDS yet, and no whole sign-off run has been made at the top.
+size and meet the core clock at placement. The tile is routed, has a GDS and
+passes 24 of the sign-off command's checks; gate-level simulation, the RTL
+comparison and the record stay open (`signoff/pending`). The top has no clock
+tree, routing or GDS in a committed flow yet, and no whole sign-off run has
+been made at the top.
 
 ## Targets and results
 
@@ -27,35 +30,45 @@ Figures are from commit `COMMIT` unless stated; the run names refer to
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, tile, placed | WNS >= -34 ps | +12.8 ps | R05 | met at placement |
+| core clock 680 ps at SS, tile, signed-off timing | setup met | +2.3 ps setup (SS), +12.0 ps hold (FF) | R18 | met |
 | core clock at SS, engine top, placed | WNS >= -34 ps | +14.1 ps | R13 | met at placement |
+| setup / hold uncertainty | 20 / 5 ps | in every mode's SDC | R18 | met at the tile |
+| max transition, data / clock | 120 / 60 ps | sign-off electrical passes; clock slew 32 ps | R18 | met at the tile |
+| static IR drop, tile share | 1% | 0.66% (49.0 mW, 3 mW added per SRAM) | R18 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 324,402 synthesized | R01 | met |
 | SRAM macros | 64 | 64 | R01 | met |
-| tile utilization (cells over core less macros) | 63% | 60.9% | R05 | before tree and hold repair |
+| tile utilization (cells over core less macros) | 63% | 60.9% placed, 65.8% routed | R05, R16 | over by 2.8 points after repair |
 | tile outline | 2:1 | 216.0 x 108.0 um | R05 | met |
 | top aspect, channels | about 3:1, at most 12 um | 3.0:1, 10.4 um | R13 | met |
-| SLVT share of cells, tile | at most 32% | 11.0% placed | R05 | met at placement |
+| SLVT share of cells, tile | at most 32% | 20.6% | R16 | met |
+| hold buffers, tile | under 7% of cell area | 6.0% | R16 | met |
 | throughput, `bench_candidates_per_kcycle` | at least 3.6 | 1.949 | R01 | open: one lane |
-| bench, RTL | every run passes | 11 of 11 runs | bench | met |
+| bench, RTL | every run passes | 11 of 11 runs, 36 s | R15 | met |
 | mutants, engine and tile | 26 of 30, 14 of 20 | 26 and 17; 26 and 18 | R15 | met |
-| equivalence, placed tile against RTL | proved | proved | R05 | met |
+| equivalence, routed tile against RTL | proved | proved | R16 | met |
+| scan shift through every chain, tile | every flop | 16 chains, 8,594 flops | R17 | met |
 | no control output unknown after reset | none | none | R14 | met |
-| hold uncertainty 5 ps, transition 120 / 60 ps, IR drop 3% | | not run | | open |
-| DRC, LVS, antennas | | not run | | open |
+| gate-level simulation, tile | passes | fails at the first edge from an all-ones start | R18 | open |
+| DRC, LVS, routing, tile | clean | router 0, DRC 0 beyond the stock classes, LVS passes | R18 | met |
+| top: clock tree, routing, IR drop, DRC, LVS | | not run | | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review; the reference model
 and its cases; the RTL of both levels at full size with `LANES` = 1; the
-self-checking bench (eleven runs, every result bit-exact); synthesis of both
-levels; the floorplan, power grid, scan insertion and placement of both
-levels; the tile's abstract and timing views; the floorplan checks; the
-four-state reset check; equivalence of the placed tile.
+self-checking bench (eleven runs, every result bit-exact) and its mutants;
+synthesis of both levels; the floorplan, power grid, scan insertion and
+placement of both levels; the tile's clock tree, routing, GDS and routed
+views; the floorplan checks; the four-state reset check; the tile's scan
+shift simulation; equivalence of the routed tile.
 
 Open, each listed in `signoff/pending` or below: the throughput goal, which
-needs two lanes; coverage; the top's clock tree, hold repair, routing, GDS and
-whole sign-off; the scan shift simulation; flat timing across the hierarchy;
-IR drop at the top; the B0 ECO.
+needs two lanes; the tile's gate-level simulation (RTL assertions judge the
+state at the first edge from an all-ones start), its RTL comparison (the check
+cannot read the RTL's memories) and its recorded figures; coverage and RTL
+freeze; the top's clock tree, routing, GDS and whole sign-off; the scan
+simulation through the engine; flat timing across the hierarchy; IR drop at
+the top; the B0 ECO.
 
 ## Using the repository
 
