@@ -98,7 +98,7 @@ module kva_tile_scan_tb;
       shift(sent[cycle], seen[cycle]);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int wrong = 0;
+      automatic int wrong = 0;
       if (length[chain] == 0) begin
         $display("SCAN FAIL chain %0d: the one never arrived", chain);
         failures++;
