@@ -182,3 +182,43 @@ view is an estimate.
      - 
      - 
      - :doc:`r06-mutants`
+   * - R16
+     - tile
+     - routed
+     - +7.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 2 router
+     - 7,223
+     - :doc:`r07-tile-route`
+   * - R17
+     - tile
+     - scan simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r08-scan`
+   * - R18
+     - tile
+     - sign-off
+     - +2.3
+     - 0
+     - +12.0 (FF)
+     - 
+     - 0
+     - 7,223
+     - :doc:`r09-tile-signoff`
+   * - R19
+     - engine
+     - routed
+     - -199.9
+     - -145.7
+     - -46.3 (SS)
+     - 0
+     - 17
+     - 15,851
+     - :doc:`r10-top-route`

@@ -1,4 +1,4 @@
-# Picture of the placed top
+# Picture of the top layout
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -14,8 +14,11 @@ foreach vt $vt_flavors {
     lappend slow_libs $lib_dir/asap7sc7p5t_[format $group $vt_name]
   }
 }
+set fast_libs [lmap lib $slow_libs {regsub {_SS_nldm_\d+} $lib {_FF_nldm_*}}]
+set fast_libs [lmap lib $fast_libs {lindex [lsort [glob $lib]] 0}]
 set tile_lef $::env(TILE_LEF)
 set tile_lib $::env(TILE_LIB)
+set tile_fast_lib [expr {[info exists ::env(TILE_FAST_LIB)] ? $::env(TILE_FAST_LIB) : ""}]
 set top_netlist $::env(TOP_NETLIST)
 set top_sdc $::env(TOP_SDC)
 set results $::env(RESULTS_DIR)
@@ -57,7 +60,41 @@ set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
 # Placement
 set place_density 0.45
 
-set_thread_count 4
+# Clock tree
+# Price the tree's wires on M4 and M5, where it runs, not at the platform's 51 ohm/um
+set clock_wire_layers {M4 M5}
+set clock_sink_slew 50
+set clock_skew_limit 25
+set trunk_cell BUFx12f_ASAP7_75t_R
+set trunk_spacing 90.0
+set trunk_layers M6-M7
+set clock_pad_cell BUFx2_ASAP7_75t_R
+set clock_tap_window 10
+set clock_repeat_slew 55
+
+# Repair behind the tree
+set data_slew_margin 30
+set setup_margin 5
+set hold_margin 8
+
+# Global route
+# Cells are kept this far from the keep-out
+set keepout_ring 4.0
+
+# Detailed route
+# Further calls of the router where mending leaves violations
+set route_rounds 1
+# Rounds and router time for the hold repair on extracted routes
+set route_repair_rounds 2
+set route_repair_seconds 420
+
+# Fill
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+set_thread_count [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 
 # Placement guidance of the interface: port registers held at their pins, and each
 # interface's logic fenced beside its pins. Both are off: with them on, the fenced

@@ -1,0 +1,343 @@
+# Top clock tree
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 0
+load_stage_corners 3_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+# Remove buffer chains that nothing drives. The scan stitch emptied the nets that
+# synthesis had tied to the tiles' scan pins, and placement repair then buffered them.
+proc undriven_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getBTermCount] > 0} {
+      continue
+    }
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+set removed 0
+foreach name [undriven_nets] {
+  set net [$block findNet $name]
+  set loads [$net getITerms]
+  while {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    set output [$inst findITerm Y]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      break
+    }
+    set next [$output getNet]
+    odb::dbInst_destroy $inst
+    incr removed
+    if {[$next getBTermCount] > 0} {
+      break
+    }
+    set loads [$next getITerms]
+  }
+}
+set empty {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+    lappend empty $net
+  }
+}
+foreach net $empty {
+  odb::dbNet_destroy $net
+}
+puts "cts: $removed buffers removed from undriven chains, [llength [undriven_nets]] undriven nets left"
+
+# Find the columns: each tap sits at its tiles' clock pins
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_cell} {
+    regexp {\\?\[(\d+)\\?\]} [$inst getName] -> head
+    dict set tiles $head $inst
+  }
+}
+set column_x {}
+set column_span {}
+for {set column 0} {$column < $columns} {incr column} {
+  set lower [dict get $tiles $column]
+  set pin_box [[$lower findITerm clk] getBBox]
+  lappend column_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set tile_box [$lower getBBox]
+  lappend column_span [list [um [$tile_box xMin]] [um [$tile_box xMax]]]
+}
+set die_height [um [[$block getDieArea] yMax]]
+set spine_y [expr {$die_height / 2.0}]
+set interface_x [expr {[lindex $column_span 0 0] / 2.0}]
+set keepout [[lindex [$block getObstructions] 0] getBBox]
+puts "cts: column taps at [lmap x $column_x {format %.1f $x}], interface tap at [format %.1f $interface_x]"
+
+# Positions of a repeated line along the spine, with a repeater on each side of the
+# keep-out in place of one inside it
+proc line_positions {x_from x_to} {
+  set x1 [expr {[um [$::keepout xMin]] - 3}]
+  set x2 [expr {[um [$::keepout xMax]] + 3}]
+  set hops [expr {max(1, int(ceil(abs($x_to - $x_from) / $::trunk_spacing)))}]
+  set positions {}
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set x [expr {$x_from + ($x_to - $x_from) * $hop / double($hops)}]
+    if {$x > $x1 && $x < $x2} {
+      lappend positions {*}[expr {$x_to > $x_from ? [list $x1 $x2] : [list $x2 $x1]}]
+    } else {
+      lappend positions $x
+    }
+  }
+  return $positions
+}
+
+proc add_clock_buffer {name master x y input_net} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set output_net [odb::dbNet_create $::block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_cells $name
+  return $output_net
+}
+
+# Run a repeated line along the spine from x_from to x_to, returning the far net
+proc trunk_line {name x_from x_to input_net} {
+  set net $input_net
+  set hop 0
+  foreach x [line_positions $x_from $x_to] {
+    set net [add_clock_buffer ${name}_[incr hop] $::trunk_cell $x $::spine_y $net]
+  }
+  return $net
+}
+
+# Take every sink off the clock port's net
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+puts "cts: [llength $sinks] sinks on clk"
+
+# Feed the trunk at the middle of the spine, so the two arms reach mirrored columns together
+set trunk_cells {}
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {[um [$pin_box xMax]] + 2.0}]
+set root_net [add_clock_buffer clock_root $trunk_cell $root_x $spine_y $clock_net]
+set feed_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
+set feed_net [trunk_line clock_feed $root_x $feed_x $root_net]
+
+# Build both arms, a tap buffer at each column, and the interface tap at the west end
+set tap_nets {}
+set west_net $feed_net
+set west_x $feed_x
+for {set column [expr {$columns / 2 - 1}]} {$column >= 0} {incr column -1} {
+  set x [lindex $column_x $column]
+  set west_net [trunk_line clock_west_$column $west_x $x $west_net]
+  dict set tap_nets $column [add_clock_buffer clock_tap_$column $trunk_cell $x $spine_y $west_net]
+  set west_x $x
+}
+set west_net [trunk_line clock_west_interface $west_x $interface_x $west_net]
+dict set tap_nets interface [add_clock_buffer clock_tap_interface $trunk_cell $interface_x $spine_y $west_net]
+set east_net $feed_net
+set east_x $feed_x
+for {set column [expr {$columns / 2}]} {$column < $columns} {incr column} {
+  set x [lindex $column_x $column]
+  set east_net [trunk_line clock_east_$column $east_x $x $east_net]
+  dict set tap_nets $column [add_clock_buffer clock_tap_$column $trunk_cell $x $spine_y $east_net]
+  set east_x $x
+}
+
+# Hang each sink on the tap of its column, the interface region's on its own tap
+proc tap_of {x} {
+  if {$x < [lindex $::column_span 0 0]} {
+    return interface
+  }
+  for {set column 0} {$column < $::columns} {incr column} {
+    lassign [lindex $::column_span $column] low high
+    if {$x >= $low - $::channel_width / 2 && $x < $high + $::channel_width / 2} {
+      return $column
+    }
+  }
+  return [expr {$x < [lindex $::column_span 0 0] ? 0 : $::columns - 1}]
+}
+set tap_sinks {}
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set tap [tap_of [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  $iterm connect [dict get $tap_nets $tap]
+  dict incr tap_sinks $tap
+}
+dict for {tap count} $tap_sinks {
+  puts "cts: tap $tap drives $count sinks"
+}
+
+# Find the clock gates
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set apb_clock_net [[$block findBTerm pclk] getNet]
+puts "cts: [llength $gated_nets] clock gates"
+
+# Route the trunk on M6 and M7 at double width and spacing, since hops of 110 um on the
+# lower layers cost 60 to 80 ps each at the slow corner
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach name $trunk_cells {
+  set net [[$block findInst $name] findITerm Y]
+  set net_name [[$net getNet] getName]
+  assign_ndr -ndr clock_trunk -net $net_name
+}
+route_clock_trunk
+set_dont_touch [get_cells $trunk_cells]
+detailed_placement
+
+# Build the gated branches and pclk first, then the trees below the taps, which then
+# balance the gates by the branches behind them and the tiles by their views' latency
+clock_tree_synthesis -clk_nets [lmap net [concat $gated_nets [list $apb_clock_net]] {$net getName}] \
+  -max_slew $clock_sink_slew -max_skew $clock_skew_limit
+clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] {$net getName}] \
+  -max_slew $clock_sink_slew -max_skew $clock_skew_limit
+estimate_parasitics -placement
+
+# Time the tree with the port budgets that follow it
+set ::clock_tree_built 1
+read_sdc $top_sdc
+estimate_parasitics -placement
+
+# Registers below a clock net, through the tree's buffers and the clock gates
+proc registers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set gated [$inst findITerm GCLK]
+      set output [$inst findITerm Y]
+      if {$gated ne "NULL"} {
+        lappend queue [$gated getNet]
+      } elseif {[$master findMTerm CLK] ne "NULL"} {
+        lappend found [string map {\\ {}} [$inst getName]]
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Measure a column tap by its tiles' clock pins, below which the tree builder has
+# balanced the column's registers, and the interface tap by its registers
+set tile_pins {}
+for {set column 0} {$column < $columns} {incr column} {
+  foreach head [list $column [expr {$column + $columns}]] {
+    dict lappend tile_pins $column [string map {\\ {}} [[dict get $tiles $head] getName]]/clk
+  }
+}
+proc tap_arrival {tap} {
+  if {$tap eq "interface"} {
+    set pins [lmap name $::interface_registers {string cat $name /CLK}]
+  } else {
+    set pins [dict get $::tile_pins $tap]
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set interface_registers [registers_below [dict get $tap_nets interface]]
+
+# Pad the early taps until they meet the latest. The outer columns sit two trunk hops
+# further out, and the interface region's registers do not wait for a tile's own tree.
+proc pad_tap {tap target} {
+  set tap_inst [$::block findInst clock_tap_$tap]
+  lassign [$tap_inst getLocation] x y
+  set pads 0
+  while {[tap_arrival $tap] < $target - $::clock_tap_window && $pads < 16} {
+    set pad [insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins clock_tap_$tap/A] \
+      -location [list [um $x] [um $y]] -buffer_name clock_pad_$tap -net_name clock_pad_$tap]
+    lappend ::pad_cells [get_full_name $pad]
+    estimate_parasitics -placement
+    incr pads
+  }
+  puts [format "cts: tap %s padded with %d buffers, at %.1f ps against %.1f" $tap $pads [tap_arrival $tap] $target]
+}
+set pad_cells {}
+unset_dont_touch [get_cells $trunk_cells]
+set column_target [tcl::mathfunc::max {*}[lmap column [lsearch -all -inline -not [dict keys $tap_nets] interface] {tap_arrival $column}]]
+for {set column 0} {$column < $columns} {incr column} {
+  pad_tap $column $column_target
+}
+set column_registers {}
+for {set column 0} {$column < $columns} {incr column} {
+  lappend column_registers {*}[registers_below [dict get $tap_nets $column]]
+}
+set register_sum 0.0
+foreach name $column_registers {
+  set register_sum [expr {$register_sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+}
+set register_target [expr {$register_sum / [llength $column_registers]}]
+puts [format "cts: column registers at %.1f ps on average" $register_target]
+pad_tap interface $register_target
+# Repeat clock wires whose far end is slow, such as branches led round the keep-out
+set clock_pins [concat [get_pins clkbuf_*/A] [all_registers -clock_pins]]
+set repeated 0
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $clock_repeat_slew} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set from [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+  set to [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+  set x [um [expr {([lindex $from 0] + [lindex $to 0]) / 2}]]
+  set y [um [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+  insert_buffer -buffer_cell $trunk_cell -load_pins $pin -location [list $x $y] \
+    -buffer_name clock_repeater -net_name clock_repeater
+  incr repeated
+}
+estimate_parasitics -placement
+puts "cts: $repeated clock wires repeated for slew"
+
+set_dont_touch [get_cells [concat $trunk_cells $pad_cells]]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Report the tree at the tiles' clock pins and at the top's registers
+report_clock_skew
+report_clock_skew -include_internal_latency
+report_clock_latency
+report_clock_latency -include_internal_latency
+report_clock_latency -scenes fast
+foreach head [lsort -integer [dict keys $tiles]] {
+  set pin [get_pins [string map {\\ {}} [[dict get $tiles $head] getName]]/clk]
+  puts [format "cts: tile %d clock pin at %.1f ps at the slow corner" $head [get_property $pin arrival_max_rise]]
+}
+report_check_types -max_slew -violators -max_count 20
+report_stage_figures 4_1_cts
+
+save_stage 4_1_cts
