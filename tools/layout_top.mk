@@ -3,6 +3,9 @@
 #   make -f tools/layout_top.mk top-place        floorplan to detailed placement
 #   make -f tools/layout_top.mk top-check        floorplan and scan check on the placed top
 #   make -f tools/layout_top.mk top-image        picture of the placed top
+#   make -f tools/layout_top.mk top-cts          clock tree and repair behind it
+#   make -f tools/layout_top.mk top-route        global and detailed route, fill, final views
+#   make -f tools/layout_top.mk top-route-image  picture of the routed top
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LAYPNR ?= laypnr
@@ -15,10 +18,11 @@ TOP_TRIALS ?= build/pnrtop
 TOP_NETLIST ?= $(firstword $(wildcard build/syn/kva_engine/synth.v) $(TOP_TRIALS)/prov/kva_engine.v)
 TILE_LEF ?= $(firstword $(wildcard build/kva_tile/kva_tile.lef) $(TOP_TRIALS)/prov/kva_tile.lef)
 TILE_LIB ?= $(firstword $(wildcard build/kva_tile/kva_tile_slow.lib build/kva_tile/kva_tile.lib) $(TOP_TRIALS)/prov/kva_tile.lib)
+TILE_FAST_LIB ?= build/kva_tile/kva_tile_fast.lib
 TOP_SDC ?= constraints/kva_engine_func.sdc
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TILE_LEF=$(abspath $(TILE_LEF)) \
-  TILE_LIB=$(abspath $(TILE_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS))
+  TILE_LIB=$(abspath $(TILE_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) ROUTE_THREADS=$(ROUTE_THREADS)
 TOP_COMMON = flow/top/settings.tcl flow/top/load.tcl
 
 # Run one stage: $(1) script, $(2) output stage
@@ -31,7 +35,7 @@ define top_stage
 	echo "top: $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: top-place top-check top-image
+.PHONY: top-place top-check top-image top-cts top-route top-route-image
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
@@ -62,4 +66,34 @@ top-image: $(TOP_RESULTS)/kva_engine_place.png
 $(TOP_RESULTS)/kva_engine_place.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(abspath $(TILE_LEF)) \
 	  IMAGE_DEF=$(abspath $(TOP_RESULTS)/3_place.def) IMAGE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/image.tcl
+
+# Clock tree and routing. They read the tile's timing views, so a new view times them again.
+# Detailed routing takes ROUTE_THREADS (default 4).
+ROUTE_THREADS ?= 4
+
+top-cts: $(TOP_RESULTS)/4_2_repair.odb
+
+$(TOP_RESULTS)/4_1_cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(TOP_RESULTS)/3_place.odb $(TILE_LIB) $(TILE_FAST_LIB)
+	$(call top_stage,flow/top/cts.tcl,4_1_cts)
+
+$(TOP_RESULTS)/4_2_repair.odb: flow/top/cts_repair.tcl $(TOP_RESULTS)/4_1_cts.odb $(TILE_LIB) $(TILE_FAST_LIB)
+	$(call top_stage,flow/top/cts_repair.tcl,4_2_repair)
+
+top-route: $(TOP_RESULTS)/reports/final_report.done
+
+$(TOP_RESULTS)/5_1_global_route.odb: flow/top/global_route.tcl $(TOP_RESULTS)/4_2_repair.odb $(TILE_LIB) $(TILE_FAST_LIB)
+	$(call top_stage,flow/top/global_route.tcl,5_1_global_route)
+
+$(TOP_RESULTS)/final.odb: flow/top/route.tcl $(TOP_RESULTS)/5_1_global_route.odb
+	$(call top_stage,flow/top/route.tcl,5_2_route)
+
+$(TOP_RESULTS)/reports/final_report.done: flow/top/final_report.tcl $(TOP_RESULTS)/final.odb
+	$(call top_stage,flow/top/final_report.tcl,final_report)
+
+top-route-image: $(TOP_RESULTS)/kva_engine_route.png
+
+$(TOP_RESULTS)/kva_engine_route.png: $(TOP_RESULTS)/final.odb flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(abspath $(TILE_LEF)) \
+	  IMAGE_DEF=$(abspath $(TOP_RESULTS)/final.def) IMAGE_PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/image.tcl
