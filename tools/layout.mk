@@ -3,8 +3,8 @@
 PNR ?= laypnr
 FLOW_HOME ?= /opt/orfs/flow
 TILE_BUILD ?= build/kva_tile
-TILE_NETLIST ?= $(firstword $(wildcard build/syn/kva_tile/synth.v) build/pnr/standin/kva_tile.v)
-TILE_SDC ?= $(firstword $(wildcard constraints/kva_tile_func.sdc) build/pnr/kva_tile_min.sdc)
+TILE_NETLIST ?= build/syn/kva_tile/synth.v
+TILE_SDC ?= constraints/kva_tile_func.sdc
 
 TILE_FLOW := flow/tile
 TILE_LOGS := $(TILE_BUILD)/logs

@@ -12,12 +12,11 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 
 TOP_RESULTS ?= build/kva_engine
-TOP_TRIALS ?= build/pnrtop
 
 # Inputs from synthesis, the tile flow and the constraints, with trial stand-ins until they exist
-TOP_NETLIST ?= $(firstword $(wildcard build/syn/kva_engine/synth.v) $(TOP_TRIALS)/prov/kva_engine.v)
-TILE_LEF ?= $(firstword $(wildcard build/kva_tile/kva_tile.lef) $(TOP_TRIALS)/prov/kva_tile.lef)
-TILE_LIB ?= $(firstword $(wildcard build/kva_tile/kva_tile_slow.lib build/kva_tile/kva_tile.lib) $(TOP_TRIALS)/prov/kva_tile.lib)
+TOP_NETLIST ?= build/syn/kva_engine/synth.v
+TILE_LEF ?= build/kva_tile/kva_tile.lef
+TILE_LIB ?= build/kva_tile/kva_tile_slow.lib
 TILE_FAST_LIB ?= build/kva_tile/kva_tile_fast.lib
 TOP_SDC ?= constraints/kva_engine_func.sdc
 
