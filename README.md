@@ -16,22 +16,24 @@ The placed head tile, 216 x 108 um: key SRAMs in facing pairs on the west,
 value SRAMs on the east, the lane between them and the port registers along
 the north edge that faces the spine (run R05, drawn by `make tile-image`).
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size and meet the core clock at placement. The tile is routed, has a GDS and
-passes 24 of the sign-off command's checks; gate-level simulation, the RTL
-comparison and the record stay open (`signoff/pending`). The top has no clock
-tree, routing or GDS in a committed flow yet, and no whole sign-off run has
-been made at the top.
+**Status: not signed off.** Both levels are synthesized, placed and routed at
+full size. The tile has a GDS and passes 24 of the sign-off command's checks;
+gate-level simulation, the RTL comparison and the record stay open
+(`signoff/pending`). The top routes but misses the core clock by 200 ps at the
+slow corner and leaves 17 router violations; no sign-off run has been made at
+the top.
 
 ## Targets and results
 
-Figures are from commit `COMMIT` unless stated; the run names refer to
-[runs/index.rst](runs/index.rst).
+Figures come from the flow and RTL as committed in `86a5089` (the clean-build
+figure of the top from `2e2fabd`); the run names refer to
+[runs/index.rst](runs/index.rst), where each record says what was run.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | core clock 680 ps at SS, tile, signed-off timing | setup met | +2.3 ps setup (SS), +12.0 ps hold (FF) | R18 | met |
-| core clock at SS, engine top, placed | WNS >= -34 ps | +14.1 ps | R13 | met at placement |
+| core clock at SS, engine top, placed | WNS >= -34 ps | +14.1 ps on the placed tile's views; -38.1 ps in a clean build on the routed tile's views | R13 | open |
+| core clock at SS, engine top, routed | setup and hold met | -199.9 ps setup, -46.3 ps hold, 17 router violations | R19 | open |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's SDC | R18 | met at the tile |
 | max transition, data / clock | 120 / 60 ps | sign-off electrical passes; clock slew 32 ps | R18 | met at the tile |
 | static IR drop, tile share | 1% | 0.66% (49.0 mW, 3 mW added per SRAM) | R18 | met, estimate |
@@ -50,7 +52,7 @@ Figures are from commit `COMMIT` unless stated; the run names refer to
 | no control output unknown after reset | none | none | R14 | met |
 | gate-level simulation, tile | passes | fails at the first edge from an all-ones start | R18 | open |
 | DRC, LVS, routing, tile | clean | router 0, DRC 0 beyond the stock classes, LVS passes | R18 | met |
-| top: clock tree, routing, IR drop, DRC, LVS | | not run | | open |
+| top: IR drop, DRC, LVS, sign-off | | not run | | open |
 
 ## What is closed and what is open
 
@@ -80,6 +82,14 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 The test command, which CI runs through `.ci/run`:
 
     make ci
+
+It runs the model's checks, the unit benches, sign-off's lock, design, bench
+and mutants checks at both levels, the tile from RTL to GDS and the top to
+placement, the floorplan checks, the slack gate, the equivalence of the
+routed tile, early sign-off on both placed layouts, the four-state reset
+check, the tile's scan simulation and sign-off's routing checks on the tile.
+It fails on any miss that `signoff/pending` does not list. The top's clock
+tree and routing (`make top-route`) are not yet part of it.
 
 Other targets: `make cases` regenerates the bench cases from the reference
 model, `make layout` builds both levels as far as the flow goes, and
