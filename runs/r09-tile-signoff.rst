@@ -48,3 +48,14 @@ Causes and what followed:
   state. The netlist is not the cause. Open; the assertions need to hold off
   until the reset has reached them.
 * record: the run table had no recorded row. A run with ``--record`` follows.
+
+A second whole run with ``--record``, after the unread inputs were listed,
+took 34 minutes on 6 cores::
+
+    PASS  structure    7 of 7 items passed
+    ...
+    FAIL  record       0 of 1 items passed
+    SIGNOFF FAIL kva_tile (not signed off): 25 passed; failed: record; open: gatesim, rtl
+
+It wrote ``runs/signoff.csv``; its own record check had found no row when it
+started. The next whole run checks the figures against that row.
