@@ -297,3 +297,21 @@ tiles stand in four columns in two rows, the lower row R0 and the upper row
 mirrored (MX), with channels of at most 12 um. A 70 x 70 um keep-out for the
 thermal and process monitor is centred in the spine at one third of the die
 width from the west edge.
+
+Sizes
+~~~~~
+
+The tile's outline is derived from the synthesized netlist. Its cell area
+with scan flops is grown by 8% for the clock tree, hold and repair buffers,
+taps are added, the sum is divided by the 63% target and the eight SRAMs
+(8 x 16.72 x 84 um = 11,236 um2) are added. At one lane this gives a core of
+about 22,200 um2 and, at 2:1 on a 2.16 um grid, a die of 216.0 x 108.0 um.
+The SRAMs stand flush with the south core edge, 84 um tall, which leaves a
+strip of about 20 um along the north edge for the port registers.
+
+The top's height is two tiles, a 100 um spine and 5 um margins, rounded to
+whole rows: 325.9 um. Its width is three times that, 977.6 um. The four
+columns stand at a pitch of 221.2 um (216 um of tile and a 10.2 um channel,
+rounded to the common 0.432 um grid of sites and M5 tracks) from the east
+edge, which leaves an interface region of 77 um on the west. The keep-out's
+centre lies at 325.9 um from the west edge, a third of the width.
