@@ -88,8 +88,10 @@ and mutants checks at both levels, the tile from RTL to GDS and the top to
 placement, the floorplan checks, the slack gate, the equivalence of the
 routed tile, early sign-off on both placed layouts, the four-state reset
 check, the tile's scan simulation and sign-off's routing checks on the tile.
-It fails on any miss that `signoff/pending` does not list. The top's clock
-tree and routing (`make top-route`) are not yet part of it.
+It fails on any miss that `signoff/pending` does not list. From a clean
+checkout it took 23 minutes on this machine (15 cores). The top's clock tree
+and routing (`make top-route`, about 40 minutes) are not yet part of it,
+although the top has been routed once (R19).
 
 Other targets: `make cases` regenerates the bench cases from the reference
 model, `make layout` builds both levels as far as the flow goes, and
