@@ -65,13 +65,13 @@ Dot product
 Each of the 16 products and the bias form a term with an unsigned mantissa
 ``M``, a sign and an exponent ``E``:
 
-==========  ====================================  ==============================
-term        ``M``                                  ``E``
-==========  ====================================  ==============================
-product     ``{1, qf} * {ek != 0, kf}`` (12 bits)  ``eq + max(ek, 1) + 10``
-bias        ``{1, bf} << 3`` (11 bits)             ``eb + 17``
-zero        0                                      0
-==========  ====================================  ==============================
+==========  ======================================  ==============================
+term        ``M``                                    ``E``
+==========  ======================================  ==============================
+product     ``{1, qf} * {ek != 0, kf}`` (12 bits)    ``eq + max(ek, 1) + 10``
+bias        ``{1, bf} << 3`` (11 bits)               ``eb + 17``
+zero        0                                        0
+==========  ======================================  ==============================
 
 Here ``eq``, ``qf``, ``eb`` and ``bf`` are the BF16 exponent and fraction
 fields, and ``ek`` and ``kf`` the FP8 ones. A product is zero when either

@@ -31,7 +31,7 @@ view is an estimate.
      - 
      - 
      - 
-     - :doc:`r01-cell-count`
+     - ``r01-cell-count.rst``
    * - R02
      - tile
      - placement
@@ -41,7 +41,7 @@ view is an estimate.
      - 
      - 
      - 12,670
-     - :doc:`r02-tile-placement`
+     - ``r02-tile-placement.rst``
    * - R03
      - lane
      - synthesis
@@ -51,7 +51,7 @@ view is an estimate.
      - 
      - 
      - 4,136
-     - :doc:`r03-lane-stages`
+     - ``r03-lane-stages.rst``
    * - R04
      - tile
      - placement
@@ -61,7 +61,7 @@ view is an estimate.
      - 
      - 
      - 6,761
-     - :doc:`r02-tile-placement`
+     - ``r02-tile-placement.rst``
    * - R05
      - tile
      - placement
@@ -71,7 +71,7 @@ view is an estimate.
      - 
      - 
      - 6,690
-     - :doc:`r02-tile-placement`
+     - ``r02-tile-placement.rst``
    * - R06
      - engine
      - placement
@@ -81,7 +81,7 @@ view is an estimate.
      - 
      - 
      - 17,447
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R07
      - engine
      - placement
@@ -91,7 +91,7 @@ view is an estimate.
      - 
      - 
      - 14,060
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R08
      - engine
      - placement
@@ -101,7 +101,7 @@ view is an estimate.
      - 
      - 
      - 13,938
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R09
      - engine
      - placement
@@ -111,7 +111,7 @@ view is an estimate.
      - 
      - 
      - 14,280
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R10
      - engine
      - placement
@@ -121,7 +121,7 @@ view is an estimate.
      - 
      - 
      - 14,668
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R11
      - engine
      - placement
@@ -131,7 +131,7 @@ view is an estimate.
      - 
      - 
      - 15,186
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R12
      - engine
      - placement
@@ -141,7 +141,7 @@ view is an estimate.
      - 
      - 
      - 24,010
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R13a
      - engine
      - placement
@@ -151,7 +151,7 @@ view is an estimate.
      - 
      - 
      - 14,492
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R13
      - engine
      - placement
@@ -161,7 +161,7 @@ view is an estimate.
      - 
      - 
      - 14,111
-     - :doc:`r04-top-placement`
+     - ``r04-top-placement.rst``
    * - R14
      - engine
      - RTL, four-state
@@ -171,7 +171,7 @@ view is an estimate.
      - 
      - 
      - 
-     - :doc:`r05-reset-xcheck`
+     - ``r05-reset-xcheck.rst``
    * - R15
      - both
      - mutants
@@ -181,7 +181,7 @@ view is an estimate.
      - 
      - 
      - 
-     - :doc:`r06-mutants`
+     - ``r06-mutants.rst``
    * - R16
      - tile
      - routed
@@ -191,7 +191,7 @@ view is an estimate.
      - 0
      - 2 router
      - 7,223
-     - :doc:`r07-tile-route`
+     - ``r07-tile-route.rst``
    * - R17
      - tile
      - scan simulation
@@ -201,7 +201,7 @@ view is an estimate.
      - 
      - 
      - 
-     - :doc:`r08-scan`
+     - ``r08-scan.rst``
    * - R18
      - tile
      - sign-off
@@ -211,7 +211,7 @@ view is an estimate.
      - 
      - 0
      - 7,223
-     - :doc:`r09-tile-signoff`
+     - ``r09-tile-signoff.rst``
    * - R19
      - engine
      - routed
@@ -221,4 +221,4 @@ view is an estimate.
      - 0
      - 17
      - 15,851
-     - :doc:`r10-top-route`
+     - ``r10-top-route.rst``
