@@ -196,17 +196,17 @@ Top to tile contracts
 Times in this section are cycles at the tile's pins. Every tile input is
 registered at the tile's boundary, and every output comes from a register.
 
-==============  =========================================  ===================
-port            meaning                                     rule
-==============  =========================================  ===================
-``fetch_*``     one half beat: bank, pair address, half     at most one per
-                and 256 bits                                cycle
-``cand_*``      one half of a candidate's head row, for     only into a free
-                buffer ``cand_buf``, lane ``cand_lane``     buffer
-``mb_*``        start of a microbatch on buffer ``mb_buf``  see below
-``cfg_*``       a bias-table write                          never in flight
-``res_*``       a lane's result                             fixed latency
-==============  =========================================  ===================
+==============  ============================================  ===================
+port            meaning                                       rule
+==============  ============================================  ===================
+``fetch_*``     one half beat: bank, pair address, half       at most one per
+                and 256 bits                                  cycle
+``cand_*``      one half of a candidate's head row, for       only into a free
+                buffer ``cand_buf``, lane ``cand_lane``       buffer
+``mb_*``        start of a microbatch on buffer ``mb_buf``    see below
+``cfg_*``       a bias-table write                            never in flight
+``res_*``       a lane's result                               fixed latency
+==============  ============================================  ===================
 
 A microbatch that starts with ``mb_start`` high in cycle ``S`` reads bank
 ``mb_bank`` for ``mb_len = n`` tokens and uses staging buffer ``mb_buf`` for
