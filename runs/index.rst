@@ -222,3 +222,13 @@ view is an estimate.
      - 17
      - 15,851
      - ``r10-top-route.rst``
+   * - R20
+     - engine
+     - flat timing
+     - -199.9
+     - -163.1
+     - -811 (shift)
+     - 
+     - 
+     - 
+     - ``r11-flat-timing.rst``

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--log", required=True, help="stage log with report_worst_slack -max")
     parser.add_argument("--key", required=True, help="own key of the pending row, e.g. kva_tile-placed-setup")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--hold", action="store_true",
+                        help="judge the report's 'worst slack min' too; placement logs have no real hold before the tree")
     args = parser.parse_args()
 
     # Read the worst setup slack: the placement report's line, or the per-corner
@@ -35,6 +37,8 @@ def main():
     setup = re.findall(r"^worst slack max (\S+)", text, flags=re.M)
     setup += re.findall(r"^figures \S+ \w+: setup WNS (\S+) ps", text, flags=re.M)
     hold = re.findall(r"^figures \S+ \w+: setup WNS \S+ ps, TNS \S+ ps, hold worst (\S+) ps", text, flags=re.M)
+    if args.hold:
+        hold += re.findall(r"^worst slack min (\S+)", text, flags=re.M)
     if not setup:
         print(f"check_slack: FAIL, no setup slack line in {args.log}")
         return 1
@@ -44,7 +48,7 @@ def main():
             hold_slack = min(float(value) for value in hold[-2:]) if hold else None
         else:
             slack = float(setup[-1])
-            hold_slack = None
+            hold_slack = float(hold[-1]) if hold else None
     except ValueError:
         print(f"check_slack: FAIL, unreadable slack in {args.log}: {setup[-2:]} {hold[-2:]}")
         return 1
