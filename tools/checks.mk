@@ -67,3 +67,26 @@ $(SCAN_DIR)/tile/result.txt: $(SCAN_DIR)/tile/files.f
 	  status=$$?; grep -E "^(SCAN|scan)" $(@D)/scan.log | tail -20; \
 	  if [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(@D)/scan.log; then echo pass > $@; \
 	  else echo "scan: FAIL (exit $$status)"; tail -5 $(@D)/scan.log; exit 1; fi
+
+# Flat timing of the routed engine across its eight tiles, each mode at the slow
+# and fast corners, with every tile's parasitics read under its instance path
+#
+#   make flat-timing
+
+FLAT_DIR := build/flat
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
+
+.PHONY: flat-timing
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
+	for run in $(FLAT_RUNS); do \
+	  $(PYTHON) scripts/check_slack.py --hold --log $(FLAT_DIR)/$$run.log --key kva_engine-flat-timing || exit 1; \
+	done
+
+$(FLAT_DIR)/%.log: scripts/flat_timing.tcl | build/kva_engine/final.v build/kva_tile/final.v
+	@mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	FLOW_DIR=$(CURDIR)/flow FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/kva_engine_$$mode.sdc \
+	  TILE_NETLIST=build/kva_tile/final.v TOP_NETLIST=build/kva_engine/final.v \
+	  TOP_SPEF=build/kva_engine/final.spef TILE_SPEF=build/kva_tile/final.spef \
+	  laypnr -threads 2 -exit scripts/flat_timing.tcl > $@.tmp 2>&1 && mv $@.tmp $@ \
+	  || { tail -20 $@.tmp; exit 1; }
