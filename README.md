@@ -19,9 +19,9 @@ the north edge that faces the spine (run R05, drawn by `make tile-image`).
 **Status: not signed off.** Both levels are synthesized, placed and routed at
 full size. The tile has a GDS and passes 25 of the sign-off command's checks;
 gate-level simulation and the RTL comparison stay open, and the record check
-needs one more whole run (`signoff/pending`). The top routes but misses the core clock by 200 ps at the
-slow corner and leaves 17 router violations; no sign-off run has been made at
-the top.
+needs one more whole run (`signoff/pending`). The top routes but misses the
+core clock by 200 ps at the slow corner and leaves 17 router violations; no
+sign-off run has been made at the top.
 
 ## Targets and results
 
@@ -31,9 +31,10 @@ figure of the top from `2e2fabd`); the run names refer to
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 680 ps at SS, tile, signed-off timing | setup met | +2.3 ps setup (SS), +12.0 ps hold (FF) | R18 | met |
+| core clock 680 ps, tile, sign-off's slack check | setup and hold met | +2.3 ps setup (SS), +12.0 ps hold (FF) | R18 | met |
 | core clock at SS, engine top, placed | WNS >= -34 ps | +14.1 ps on the placed tile's views; -38.1 ps in a clean build on the routed tile's views | R13 | open |
 | core clock at SS, engine top, routed | setup and hold met | -199.9 ps setup, -46.3 ps hold, 17 router violations | R19 | open |
+| flat timing across the tiles, every mode | met | -199.9 ps setup (SS); hold -8.0 ps (FF), -811 ps in shift | R20 | open |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's SDC | R18 | met at the tile |
 | max transition, data / clock | 120 / 60 ps | sign-off electrical passes; clock slew 32 ps | R18 | met at the tile |
 | static IR drop, tile share | 1% | 0.66% (49.0 mW, 3 mW added per SRAM) | R18 | met, estimate |
@@ -69,8 +70,8 @@ needs two lanes; the tile's gate-level simulation (RTL assertions judge the
 state at the first edge from an all-ones start), its RTL comparison (the check
 cannot read the RTL's memories) and its recorded figures; coverage and RTL
 freeze; the top's clock tree, routing, GDS and whole sign-off; the scan
-simulation through the engine; flat timing across the hierarchy; IR drop at
-the top; the B0 ECO.
+simulation through the engine; flat timing of the routed engine (R20); IR
+drop at the top; the B0 ECO.
 
 ## Using the repository
 
