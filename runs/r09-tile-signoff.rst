@@ -59,3 +59,15 @@ took 34 minutes on 6 cores::
 
 It wrote ``runs/signoff.csv``; its own record check had found no row when it
 started. The next whole run checks the figures against that row.
+
+A third whole run, without ``--record``, held the figures to that row: every
+figure lay within its margin, and the record check failed only on the open
+item that had listed the missing row, which no longer failed::
+
+    FAIL  record       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row kva_tile:record: remove the row
+    SIGNOFF FAIL kva_tile (not signed off): 25 passed; failed: record; open: gatesim, rtl
+
+The row is removed. With it gone, every check that fails is on the pending
+list (gatesim and rtl), which sign-off reports as SIGNOFF OPEN; that verdict
+itself was not produced by a run.

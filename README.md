@@ -17,9 +17,9 @@ value SRAMs on the east, the lane between them and the port registers along
 the north edge that faces the spine (run R05, drawn by `make tile-image`).
 
 **Status: not signed off.** Both levels are synthesized, placed and routed at
-full size. The tile has a GDS and passes 25 of the sign-off command's checks;
-gate-level simulation and the RTL comparison stay open, and the record check
-needs one more whole run (`signoff/pending`). The top routes but misses the
+full size. The tile has a GDS and passes 25 of the sign-off command's checks, with its
+figures recorded; gate-level simulation and the RTL comparison stay open
+(`signoff/pending`). The top routes but misses the
 core clock by 200 ps at the slow corner and leaves 17 router violations; no
 sign-off run has been made at the top.
 
