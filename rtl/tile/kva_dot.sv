@@ -94,7 +94,7 @@ module kva_dot #(
   logic [6:0]  term_query [TERMS];
   logic [3:0]  term_key [TERMS];
   logic [8:0]  term_exponent [TERMS];
-  logic        term_sign [TERMS];
+  logic [TERMS-1:0] term_sign;
 
   for (genvar i = 0; i < 16; i++) begin : g_product
     logic [15:0] q;
@@ -151,7 +151,8 @@ module kva_dot #(
   logic [9:0]  mantissa_high [TERMS];
   logic [11:0] mantissa [TERMS];
   logic [8:0]  exponent [TERMS];
-  logic        sign [2][TERMS];
+  // Packed, since its stages are written on different stage clocks
+  logic [1:0][TERMS-1:0] sign;
   logic [8:0]  group_max [GROUPS];
   logic [8:0]  group_input [GROUPS-1][5];
 
@@ -208,7 +209,7 @@ module kva_dot #(
   logic [20:0] level1 [12];
   logic [20:0] level2 [8];
   logic [20:0] partial [8];
-  logic [5:0]  score_shift [2];
+  logic [1:0][5:0] score_shift;
 
   always_comb begin
     for (int i = 0; i < TERMS; i++) begin

@@ -19,8 +19,9 @@ module kva_wacc (
   // Stage valids and clocks
   logic [STAGES-1:1] valid;
   logic [STAGES:1]   stage_clk;
-  logic              first [STAGES-1:1];
-  logic              last [STAGES-1:1];
+  // Packed, since each stage's flag is written on its own stage clock
+  logic [STAGES-1:1] first;
+  logic [STAGES-1:1] last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -33,6 +33,17 @@ module kva_cand_in (
   output logic         active
 );
 
+`ifndef SYNTHESIS
+  // The assertions below judge the logic only once a reset has reached it: the reset
+  // synchronizers are registered, so from power-up the first edges run on a random state.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   localparam int DEPTH = 2;
 
   logic         port_valid;
@@ -192,7 +203,7 @@ module kva_cand_in (
     end
 
     // Every copy follows its original
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       (half_copy[slice] == second_half) && (slot_copy[slice] == read_slot));
   end
 
