@@ -25,7 +25,9 @@ module kva_cand_stage
   output logic [127:0] lane_value_row [LANES]
 );
 
-`ifndef SYNTHESIS
+`ifdef SYNTHESIS
+  localparam bit reset_seen = 1'b1;
+`else
   // The assertions below judge the logic only once a reset has reached it: the reset
   // synchronizers are registered, so from power-up the first edges run on a random state.
   logic reset_seen = 1'b0;

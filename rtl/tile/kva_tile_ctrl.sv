@@ -40,7 +40,9 @@ module kva_tile_ctrl
   output logic [255:0]     res_data
 );
 
-`ifndef SYNTHESIS
+`ifdef SYNTHESIS
+  localparam bit reset_seen = 1'b1;
+`else
   // The assertions below judge the logic only once a reset has reached it: the reset
   // synchronizers are registered, so from power-up the first edges run on a random state.
   logic reset_seen = 1'b0;

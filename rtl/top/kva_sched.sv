@@ -69,7 +69,9 @@ module kva_sched
   output logic         active
 );
 
-`ifndef SYNTHESIS
+`ifdef SYNTHESIS
+  localparam bit reset_seen = 1'b1;
+`else
   // The assertions below judge the logic only once a reset has reached it: the reset
   // synchronizers are registered, so from power-up the first edges run on a random state.
   logic reset_seen = 1'b0;
