@@ -1460,6 +1460,10 @@ module kva_engine_tb;
   initial begin
     logic [31:0] id;
 
+    // Hold the design's assertions off until both resets have reached its logic. The
+    // reset synchronizers are registered, so the first edges run on the power-up state.
+    $assertoff(0, dut);
+
     // Defaults before anything moves
     cycle = 0;
     last_progress = 0;
@@ -1547,6 +1551,7 @@ module kva_engine_tb;
     // Both resets, released one after the other
     repeat (20) @(posedge clk);
     repeat (3) @(posedge pclk);
+    $asserton(0, dut);
     presetn <= 1'b1;
     repeat (2) @(posedge pclk);
     release_core_reset();

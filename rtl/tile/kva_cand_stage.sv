@@ -25,19 +25,6 @@ module kva_cand_stage
   output logic [127:0] lane_value_row [LANES]
 );
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  // The assertions below judge the logic only once a reset has reached it: the reset
-  // synchronizers are registered, so from power-up the first edges run on a random state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   logic         stage_valid;
   logic         stage_buffer;
   logic [1:0]   stage_lane;
@@ -116,9 +103,9 @@ module kva_cand_stage
   end
 
   // Only lanes that exist are written
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !stage_valid || (stage_lane < 2'(LANES)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !stage_valid || (stage_lane < 2'(LANES)));
 
   // Never overwrite a buffer that a microbatch in flight still reads
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(stage_valid && buffer_busy[stage_buffer]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_valid && buffer_busy[stage_buffer]));
 
 endmodule

@@ -22,19 +22,6 @@ module kva_kv_store (
   output logic [127:0] value_row
 );
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  // The assertions below judge the logic only once a reset has reached it: the reset
-  // synchronizers are registered, so from power-up the first edges run on a random state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // Index 0 is the key side, index 1 the value side
   logic [1:0]   read_request;
   logic [1:0]   read_last;
@@ -110,7 +97,7 @@ module kva_kv_store (
       assign register_row[macro] = read_register;
 
       // A macro is never read and written in one cycle
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(macro_read[macro] && macro_write[macro]));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(macro_read[macro] && macro_write[macro]));
     end
 
     // Track which macro drives the read register stage
@@ -137,6 +124,6 @@ module kva_kv_store (
   assign value_row = history_row[1];
 
   // Never fill a bank that a microbatch is reading
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(fill_valid && bank_busy[fill_bank]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_valid && bank_busy[fill_bank]));
 
 endmodule

@@ -40,19 +40,6 @@ module kva_tile_ctrl
   output logic [255:0]     res_data
 );
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  // The assertions below judge the logic only once a reset has reached it: the reset
-  // synchronizers are registered, so from power-up the first edges run on a random state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // Result padding: port register 1, key read 2, lane, result register 1
   localparam int RESULT_PAD = RESULT_DELAY - 4 - LANE_VALUE_DELAY - LANE_OUTPUT_DELAY;
 
@@ -298,21 +285,21 @@ module kva_tile_ctrl
   end
 
   // Starts keep the top's rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !start || (!slot_busy));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !start || ((start_length >= 10'd1) && (start_length <= 10'(MAX_LENGTH))));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !start || (((start_lanes >> LANES) == 3'd0)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || (!slot_busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || ((start_length >= 10'd1) && (start_length <= 10'(MAX_LENGTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || (((start_lanes >> LANES) == 3'd0)));
 
   // At most one lane leaves per cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (result_take & (result_take - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (result_take & (result_take - 1'b1)) == '0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     // The lane answers exactly its pipeline depth after its own token
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       lane_result_valid[lane] == $past(token_own && token_active[lane], LANE_VALUE_DELAY + LANE_OUTPUT_DELAY));
 
     // Lane j leaves in slot start + n + RESULT_DELAY + j, which is
     // RESULT_DELAY - 1 + j cycles after its own token slot
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (res_valid && (res_lane == 2'(lane))) == $past(slot_own && start_lanes[lane], RESULT_DELAY - 1 + lane));
   end
 

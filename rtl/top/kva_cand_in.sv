@@ -33,19 +33,6 @@ module kva_cand_in (
   output logic         active
 );
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  // The assertions below judge the logic only once a reset has reached it: the reset
-  // synchronizers are registered, so from power-up the first edges run on a random state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int DEPTH = 2;
 
   logic         port_valid;
@@ -205,7 +192,7 @@ module kva_cand_in (
     end
 
     // Every copy follows its original
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (half_copy[slice] == second_half) && (slot_copy[slice] == read_slot));
   end
 

@@ -54,19 +54,6 @@ module kva_engine
   output logic [15:0]  scan_out
 );
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  // The assertions below judge the logic only once a reset has reached it: the reset
-  // synchronizers are registered, so from power-up the first edges run on a random state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (core_rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int COLUMNS = 4;
 
   // Cycles from an axi_r handshake to the second half at a tile's fetch pins,
@@ -489,12 +476,12 @@ module kva_engine
   // reaches the tile's pins on time, so the farthest SRAM write is within 8 cycles
   assert property (@(posedge clk) (FETCH_FAR_DELAY + TILE_WRITE_DELAY) <= 8);
 
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) beat_valid == $past(axi_rvalid && axi_rready));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) beat_valid == $past(axi_rvalid && axi_rready));
 
   for (genvar head = 0; head < HEADS; head++) begin : g_fetch_check
     localparam int DELAY = ((head % COLUMNS) < 2) ? FETCH_NEAR_DELAY : FETCH_FAR_DELAY;
 
-    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       (tile_fetch_valid[head] && tile_fetch_half[head]) == $past(beat_valid && (beat_head == 3'(head)), DELAY - 1));
   end
 
@@ -504,7 +491,7 @@ module kva_engine
                    && !(cand_valid && cand_ready) && !(res_valid && res_ready)));
 
   for (genvar head = 0; head < HEADS; head++) begin : g_reset_check
-    assert property (@(posedge clk) disable iff ($isunknown({tile_rst_n[head], core_rst_n}) || !reset_seen)
+    assert property (@(posedge clk) disable iff ($isunknown({tile_rst_n[head], core_rst_n}))
       tile_rst_n[head] || !core_rst_n);
   end
 
@@ -548,21 +535,21 @@ module kva_engine
 
   for (genvar head = 0; head < HEADS; head++) begin : g_contract_check
     // No fetch write into a bank that a microbatch reads
-    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       !tile_fetch_valid[head] || ((bank_read_window[tile_fetch_bank[head]] == 10'd0)
                                   && !(tile_mb_start[0] && (tile_mb_bank[0] == tile_fetch_bank[head]))));
 
     // No staging write into a buffer before start + n + 24 of its last microbatch
-    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       !tile_cand_valid[head] || ((buffer_window[tile_cand_buf[head]] == 10'd0)
                                  && !(tile_mb_start[0] && (tile_mb_buf[0] == tile_cand_buf[head]))));
 
     // Every tile starts in the same cycle
-    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) tile_mb_start[head] == tile_mb_start[0]);
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) tile_mb_start[head] == tile_mb_start[0]);
   end
 
   // Starts keep n + 1 apart and their gathers 4 * LANES apart
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     !(tile_mb_start[0] && started_once) || ((since_start >= 11'(last_length) + 11'd1)
       && ((12'(since_start) + 12'(tile_mb_len[0])) >= (12'(last_length) + 12'(4 * LANES)))));
 

@@ -29,19 +29,6 @@ module kva_gather
   output logic         active
 );
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  // The assertions below judge the logic only once a reset has reached it: the reset
-  // synchronizers are registered, so from power-up the first edges run on a random state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int COLUMNS = 4;
   localparam int SLOTS = 2 * LANES;
   localparam int SLOT_BITS = $clog2(SLOTS);
@@ -255,7 +242,7 @@ module kva_gather
           end
         end
 
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           !(tap_valid && (tap_lane == 2'(lane))) || (fresh && !capture));
 
         kva_gated_reg #(.WIDTH(256)) u_hold (
@@ -293,7 +280,7 @@ module kva_gather
       assign chain_source_user_last = chain_user_last[column+1];
 
       // Lanes are loaded only when the chain has emptied
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !tap_valid || !chain_valid[column+1]);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tap_valid || !chain_valid[column+1]);
     end
 
     always_ff @(posedge clk) begin
@@ -461,23 +448,23 @@ module kva_gather
   assign active = (command_fill != 3'd0) || draining || (used_slots != '0) || skid_valid || res_valid;
 
   // The skid entry fills only behind a held beat
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !skid_valid || res_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !skid_valid || res_valid);
 
   // The read pointer stays one-hot and follows the slot and beat counters
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) read_select[0] == (ENTRIES'(1) << (4 * read_slot + read_beat)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_select[0] == (ENTRIES'(1) << (4 * read_slot + read_beat)));
 
   // The output buffer never takes more candidates than it holds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) used_slots <= (SLOT_BITS+1)'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) used_slots <= (SLOT_BITS+1)'(SLOTS));
 
   for (genvar group = 1; group < GROUPS; group++) begin : g_select_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) read_select[group] == read_select[0]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_select[group] == read_select[0]);
   end
 
   // The last lane of a command matches its lane count
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !load || (load_final == (load_lane == command_final_lane[command_read])));
 
   // Commands never outrun the queue
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !command_valid || (command_fill < 3'(COMMANDS)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !command_valid || (command_fill < 3'(COMMANDS)));
 
 endmodule

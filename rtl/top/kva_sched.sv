@@ -69,19 +69,6 @@ module kva_sched
   output logic         active
 );
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  // The assertions below judge the logic only once a reset has reached it: the reset
-  // synchronizers are registered, so from power-up the first edges run on a random state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int QUEUE_DEPTH = 4;
   localparam int CREDIT = 2 * 4 * LANES;
 
@@ -444,12 +431,12 @@ module kva_sched
                   || (credit != 5'(CREDIT)) || (open_lanes != 2'd0) || (accepted != 16'd0);
 
   // Starts keep the tile's spacing rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !start_now || (spacing_timer == 10'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_now || (spacing_timer == 10'd0));
 
   // A started microbatch never reads a bank that is still filling
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !start_now || (owned[start_bank_next] && full[start_bank_next]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_now || (owned[start_bank_next] && full[start_bank_next]));
 
   // Credit never goes negative
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credit <= 5'(CREDIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 5'(CREDIT));
 
 endmodule
