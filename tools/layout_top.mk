@@ -5,9 +5,11 @@
 #   make -f tools/layout_top.mk top-image        picture of the placed top
 #   make -f tools/layout_top.mk top-cts          clock tree and repair behind it
 #   make -f tools/layout_top.mk top-route        global and detailed route, fill, final views
+#   make -f tools/layout_top.mk top-gds          GDS with the tile's layout merged in
 #   make -f tools/layout_top.mk top-route-image  picture of the routed top
 
-PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 
@@ -34,7 +36,7 @@ define top_stage
 	echo "top: $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: top-place top-check top-image top-cts top-route top-route-image
+.PHONY: top-place top-check top-image top-cts top-route top-gds top-route-image
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
@@ -89,6 +91,16 @@ $(TOP_RESULTS)/final.odb: flow/top/route.tcl $(TOP_RESULTS)/5_1_global_route.odb
 
 $(TOP_RESULTS)/reports/final_report.done: flow/top/final_report.tcl $(TOP_RESULTS)/final.odb
 	$(call top_stage,flow/top/final_report.tcl,final_report)
+
+# Merge the cells' and the tile's layouts into the routed DEF
+top-gds: $(TOP_RESULTS)/final.gds
+
+$(TOP_RESULTS)/final.gds: flow/top/gds.py $(TOP_RESULTS)/final.odb $(TILE_LEF) build/kva_tile/final.gds
+	@mkdir -p $(TOP_RESULTS)/logs
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/top/gds.py -rd def=$(TOP_RESULTS)/final.def -rd gds=$@ \
+	  -rd tile_lef=$(TILE_LEF) -rd tile_gds=build/kva_tile/final.gds \
+	  > $(TOP_RESULTS)/logs/gds.log 2>&1 || { tail -20 $(TOP_RESULTS)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_RESULTS)/logs/gds.log
 
 top-route-image: $(TOP_RESULTS)/kva_engine_route.png
 

@@ -101,7 +101,8 @@ $(EQ_TILE)/job.yaml: tools/eqcheck_tile.yaml $(SYN_DIR)/kva_tile/synth.v
 $(EQ_TILE)/result.txt: $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/net.v $(EQ_TILE)/job.yaml
 	@echo "eqcheck: kva_tile netlist against RTL"
 	cd $$(realpath $(EQ_TILE)) && /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; exit $$status
+	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; \
+	  [ $$status -eq 0 ] || touch -d @0 result.txt; exit $$status
 
 # Tile equivalence, the flow's last netlist (scan stitched, tree, repairs, routed) against RTL
 TILE_LAST_NETLIST ?= build/kva_tile/final.v
@@ -126,4 +127,70 @@ $(EQ_PLACED)/job.yaml: tools/eqcheck_tile.yaml $(SYN_DIR)/kva_tile/synth.v
 $(EQ_PLACED)/result.txt: $(EQ_PLACED)/in/ref.v $(EQ_PLACED)/in/net.v $(EQ_PLACED)/job.yaml
 	@echo "eqcheck: the last kva_tile netlist against RTL"
 	cd $$(realpath $(EQ_PLACED)) && /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; exit $$status
+	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; \
+	  [ $$status -eq 0 ] || touch -d @0 result.txt; exit $$status
+
+# Engine equivalence, netlist against RTL, with the hardened tile as a box compared at its pins
+EQ_ENGINE := $(SYN_DIR)/kva_engine/eq
+.PHONY: equiv-engine-synth equiv-engine
+equiv-engine-synth: $(EQ_ENGINE)/result.txt
+
+# Turn scan_out into an inner wire of the netlist copy. The netlist drives it from
+# concatenations and assigns, which the tile's port strip can't follow.
+DROP_SCAN_OUT = s/,\s*scan_out\s*\)\s*;/);/ or die "no scan_out port\n"; \
+  s/^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)/$$1wire$$2/m or die "no scan_out output\n";
+
+$(EQ_ENGINE)/in/ref.v: $(SYN_DIR)/kva_engine/files.f $(RTL_SOURCES)
+	@mkdir -p $(@D)
+	gatesyn ref --top kva_engine $(addprefix --lib ,$(SYN_LIBS)) --blackbox kva_tile --remove-port scan_out -o $@ $$(cat $<) \
+	  > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; rm -f $@; exit 1; }
+
+$(EQ_ENGINE)/in/net.v: $(SYN_DIR)/kva_engine/synth.v
+	@mkdir -p $(@D)
+	perl -0777 -pe '$(DROP_SCAN_OUT)' < $< > $@.tmp && mv $@.tmp $@
+
+$(EQ_ENGINE)/job.yaml: tools/eqcheck_engine.yaml $(SYN_DIR)/kva_engine/synth.v
+	@mkdir -p $(@D)/in
+	rm -rf $(@D)/in/stages
+	cp -r $(SYN_DIR)/kva_engine/stages $(@D)/in/stages
+	sed -e 's|@LIBS@|$(shell echo $(SYN_LIBS) | sed "s/ /, /g")|' $< > $@
+
+# Date a failed result back to 1970, so that the next make runs the check again
+$(EQ_ENGINE)/result.txt: $(EQ_ENGINE)/in/ref.v $(EQ_ENGINE)/in/net.v $(EQ_ENGINE)/job.yaml
+	@echo "eqcheck: kva_engine netlist against RTL"
+	cd $$(realpath $(EQ_ENGINE)) || exit 1; \
+	  /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; \
+	  [ $$status -eq 0 ] || touch -d @0 result.txt; exit $$status
+
+# Engine equivalence, the top's last netlist against RTL
+TOP_LAST_NETLIST ?= build/kva_engine/final.v
+EQ_TOP_FINAL := build/kva_engine/eq_final
+equiv-engine: $(EQ_TOP_FINAL)/result.txt
+
+# Tie the tiles' scan inputs to 0 in both designs. Layout stitches the chains through the
+# top's flops in spine order, and a tile ignores these pins while scan_en is 0.
+TIE_TILE_SCAN_IN = $$n = s/\.scan_in\((\{[^}]*\}|[^()]*)\)/.scan_in(16\x27h0000)/g; \
+  $$n == 8 or die "tied $$n tile scan inputs, not 8\n";
+
+$(EQ_TOP_FINAL)/in/ref.v: $(EQ_ENGINE)/in/ref.v
+	@mkdir -p $(@D)
+	perl -0777 -pe '$(TIE_TILE_SCAN_IN)' < $< > $@.tmp && mv $@.tmp $@
+	cp $<.boxes $@.boxes
+
+$(EQ_TOP_FINAL)/in/net.v: $(TOP_LAST_NETLIST)
+	@mkdir -p $(@D)
+	perl -0777 -pe '$(DROP_SCAN_OUT) $(TIE_TILE_SCAN_IN)' < $< > $@.tmp && mv $@.tmp $@
+
+$(EQ_TOP_FINAL)/job.yaml: tools/eqcheck_engine.yaml $(SYN_DIR)/kva_engine/synth.v
+	@mkdir -p $(@D)/in
+	rm -rf $(@D)/in/stages
+	cp -r $(SYN_DIR)/kva_engine/stages $(@D)/in/stages
+	sed -e 's|@LIBS@|$(shell echo $(SYN_LIBS) | sed "s/ /, /g")|' $< > $@
+
+$(EQ_TOP_FINAL)/result.txt: $(EQ_TOP_FINAL)/in/ref.v $(EQ_TOP_FINAL)/in/net.v $(EQ_TOP_FINAL)/job.yaml
+	@echo "eqcheck: the last kva_engine netlist against RTL"
+	cd $$(realpath $(EQ_TOP_FINAL)) || exit 1; \
+	  /usr/bin/time -f "eqcheck: %e s wall" eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.txt; \
+	  [ $$status -eq 0 ] || touch -d @0 result.txt; exit $$status
