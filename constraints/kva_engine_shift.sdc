@@ -67,3 +67,13 @@ set_input_delay {*}$core_side -max 3000 [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_side -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+
+# Data pins across the two clocks
+# scan_en holds every flop on its scan input in this mode, so a data pin that one
+# clock's flop drives into a flop of the other clock is never sampled, and its hold
+# check is removed. The scan hops between the pclk segment and the core chains run
+# through lockup latches and scan inputs, and stay timed.
+set core_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set apb_data_pins [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks pclk] -to $core_data_pins
+set_false_path -hold -from [get_clocks clk] -to $apb_data_pins

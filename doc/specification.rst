@@ -315,3 +315,20 @@ columns stand at a pitch of 221.2 um (216 um of tile and a 10.2 um channel,
 rounded to the common 0.432 um grid of sites and M5 tracks) from the east
 edge, which leaves an interface region of 77 um on the west. The keep-out's
 centre lies at 325.9 um from the west edge, a third of the width.
+
+Cell mix and B0 exposure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each level at most 32% of the standard cells are SLVT cells, and hold cells
+take under 7% of the standard-cell area. A hold cell is a delay cell (``HB*``)
+or any cell that hold repair inserted (an instance named ``hold*``, which
+includes plain buffers). Taps and fillers count in neither figure, and macros
+are left out.
+
+The B0 revision tightens hold uncertainty to 10 ps and the data transition
+limit to 80 ps, and may change at most 4% of a tile's instances (standard
+cells and macros, taps and fillers left out). Every routed A0 layout is
+therefore given its B0 exposure: the data nets whose transition is over 80 ps
+at SS, nets that case analysis holds constant included, plus the endpoints
+whose hold slack at FF is under 10 ps. Both levels are held to the tile's
+budget.

@@ -59,6 +59,33 @@ foreach net $empty {
 }
 puts "cts: $removed buffers removed from undriven chains, [llength [undriven_nets]] undriven nets left"
 
+# Move each clock gate to the middle of its registers. Placement leaves some gates next
+# to their enable logic, up to 340 um from the column they clock, which puts the gated
+# branch on another column's tap and breaks the common clock path (run R19).
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "cts: $gates_moved clock gates moved to the middle of their registers"
+
 # Find the columns: each tap sits at its tiles' clock pins
 set tiles {}
 foreach inst [$block getInsts] {
@@ -302,6 +329,7 @@ foreach name $column_registers {
 set register_target [expr {$register_sum / [llength $column_registers]}]
 puts [format "cts: column registers at %.1f ps on average" $register_target]
 pad_tap interface $register_target
+
 # Repeat clock wires whose far end is slow, such as branches led round the keep-out
 set clock_pins [concat [get_pins clkbuf_*/A] [all_registers -clock_pins]]
 set repeated 0

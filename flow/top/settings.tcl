@@ -66,11 +66,17 @@ set clock_wire_layers {M4 M5}
 set clock_sink_slew 50
 set clock_skew_limit 25
 set trunk_cell BUFx12f_ASAP7_75t_R
-set trunk_spacing 90.0
+# A trunk hop costs mostly its buffer's own delay (35 of 43 ps at 90 um, run R19),
+# so the hops are long
+set trunk_spacing 150.0
 set trunk_layers M6-M7
 set clock_pad_cell BUFx2_ASAP7_75t_R
 set clock_tap_window 10
 set clock_repeat_slew 55
+
+# Static test ports along the spine
+set static_cell BUFx6f_ASAP7_75t_R
+set static_spacing 150.0
 
 # Repair behind the tree
 set data_slew_margin 30
