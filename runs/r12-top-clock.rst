@@ -100,3 +100,34 @@ What would close the AXI ends, not yet tried: hold repair priced on the global
 route's parasitics rather than the placement's, hold cells trimmed on the
 routed layout where the fast corner keeps margin, and an interface branch
 whose share of trunk wire matches the columns'.
+
+R24: the top routed on the rebuilt tile, hold before setup
+----------------------------------------------------------
+
+With the scan-hop exception in place, the repaired top on the rebuilt tile
+read -73.6 ps at SS, but hold repair had stopped short: 5,835 ends missed hold,
+and the repair gave no padding where an end had no setup slack to spare
+(RSZ-9480), which left -81.7 ps of hold at FF and -96.2 ps at SS. A hold miss
+fails at any clock, so hold repair may now take setup slack
+(``-allow_setup_violations``); setup repair then wins back what it can.
+
+``make top-gds`` from synthesis (the functional constraints changed), 8
+threads for detailed routing (560 s), 4 elsewhere:
+
+====================  =================  =================  =================
+stage                 SS setup WNS/TNS   hold SS / FF       cells, hold cells
+====================  =================  =================  =================
+clock tree            -969.7 / -55.6 ns  -141.7 / -74.2     87,429, 0.9%
+repair                -165.0 / -152.3 ns +17.0 / +7.3       103,889, 3.5%
+global route          -207.6 / -231.2 ns -10.5 / -27.2      103,889, 3.5%
+routed, extracted     -195.0 / -204.2 ns +8.8 / +8.0        104,139, 3.5%
+====================  =================  =================  =================
+
+Hold cells are counted here as delay cells (``HB*``); with the buffers that
+hold repair also inserts they take 9.41% of cell area, over the 7% target.
+The router left no violations. Clock: tile pins at 514 to 531 ps at SS,
+the top's registers at 792 ps on average (758 to 844 ps). The worst ends are
+``res_ready`` into the result registers (``u_gather.res_data``, -195.0 ps)
+and, in the path-delay group, the APB crossing into ``u_sched.cfg_head``
+(-11.3 ps against the 680 ps bound). The setup misses are listed in
+``signoff/pending`` under ``kva_engine-routed``.

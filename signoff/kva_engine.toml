@@ -1,6 +1,8 @@
 # Engine top level
 include = "signoff/kva_engine.limits.toml"
 design = "designs/kva_engine.json"
+# The top holds about 104,000 cells and eight hardened tiles
+patience = 2
 
 [files]
 synth = "build/syn/kva_engine/synth.v"

@@ -72,15 +72,17 @@ repair_design -slew_margin $data_slew_margin -case_ports
 # Repair setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# Repair hold at the fast corner with the B0 margin
+# Repair hold at the fast corner with the B0 margin. Hold goes first where an end has
+# too little setup slack for both, as at the AXI and stream inputs, since a setup miss
+# only lowers the clock.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # Mend the slew that hold cells leave on long nets, then hold once more
 set_dont_use $hold_cells
 repair_design -slew_margin $data_slew_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # Win back the setup that the hold cells took
 set_dont_use $hold_cells
