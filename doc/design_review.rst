@@ -95,8 +95,8 @@ covers it. Where the covering run does not exist yet, the row says so.
        unrelated.
      - ``pclk`` is defined in every mode and related to ``clk`` in shift, with
        a lockup latch at each end of the ``pclk`` segment.
-     - Sign-off timing in ``shift`` and ``capture`` (not run yet at the top);
-       the scan shift simulation (tile only so far).
+     - Sign-off timing in ``shift`` and ``capture`` at both levels (runs R23,
+       R25); the scan shift simulations of the tile and of the engine.
    * - DR-10
      - critical
      - A scan flop stage at SS needs 814 ps for 600 ps of logic.
@@ -109,15 +109,18 @@ covers it. Where the covering run does not exist yet, the row says so.
      - The macro's Liberty charges its clock energy on every edge, so an
        ungated SRAM draws 4.1 mW against a 3 mW budget.
      - Every SRAM clock is gated by its access enable (``kva_sram``).
-     - The clock gates in the tile's netlist; sign-off power and IR drop. Power
-       not run yet.
+     - The clock gates in the tile's netlist; sign-off power: 48.9 mW for the
+       tile, 30.5 mW of it in its SRAMs, an estimate on the SRAM's typical view
+       (run R23).
    * - DR-12
      - major
      - B0 allows 1,440 changed instances in a 36,000-cell tile, but hold fixes
        within 5 ps of the A0 limit and nets between 80 and 120 ps all fail B0.
      - A0 repairs slew to 85 ps and hold with 8 ps of margin, and every run
        record counts the B0 exposure.
-     - Run records; the B0 record. Not run yet.
+     - The B0 exposure check on both routed levels (``make b0-exposure``, in
+       CI): tile 51 against a budget of 2,092 (run R23). The B0 ECO itself is
+       not run yet.
    * - DR-13
      - major
      - Sign-off's ``utilisation_pct`` counts the macros and reads about 82% for
@@ -175,7 +178,7 @@ covers it. Where the covering run does not exist yet, the row says so.
        could pass while the SRAM load alone is 192 mW.
      - The top's power analysis gives each tile its signed-off logic power plus
        24 mW for its SRAMs.
-     - Top-level IR drop in sign-off. Not run yet.
+     - Top-level IR drop in the top's sign-off (run R25).
 
 The M7 layer runs vertically, so only M6 crosses the keep-out east to west.
 With M4 and M6 in the strips beside it, about 2,190 tracks carry about 1,400

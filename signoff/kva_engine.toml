@@ -72,10 +72,10 @@ lib = { slow = "build/kva_tile/kva_tile_slow.lib", typical = "build/kva_tile/kva
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "kva_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, through the top's flops and then the tiles in spine order, so each tile's scan inputs are rewired; a tile reads them only while scan_en is 1"
 
 # Crossings between pclk and clk
 [[crossing]]
@@ -115,3 +115,19 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets straight in"
+
+# Fixed AXI4 fields and the scan segment of the APB domain
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_arid"]
+reason = "every read is a 64-byte INCR burst (arsize 6, arburst 01) under the one ID 0, as the interface specification fixes"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid"]
+reason = "the reader issues every read with ID 0 and the interconnect returns them in order, so the read ID carries nothing to check"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0_entry", "scan_lockup_0_exit"]
+reason = "lockup latches at both ends of the pclk scan segment, inserted with the scan chains (DR-9)"
