@@ -232,3 +232,53 @@ view is an estimate.
      - 
      - 
      - ``r11-flat-timing.rst``
+   * - R21
+     - engine
+     - routed (trial)
+     - -185.1
+     - -228.9
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 14,566
+     - ``r12-top-clock.rst``
+   * - R22
+     - engine
+     - global route (trial, stopped)
+     - -266.2
+     - -326.4
+     - -24.5 (FF)
+     - 0
+     - 
+     - 14,748
+     - ``r12-top-clock.rst``
+   * - R23
+     - tile
+     - rebuilt, sign-off
+     - +16.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 7,236
+     - ``r13-tile-signoff-2.rst``
+   * - R24
+     - engine
+     - routed
+     - -195.0
+     - -204.2
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 15,234
+     - ``r12-top-clock.rst``
+   * - R25
+     - engine
+     - routed, hold cells recovered
+     - -93.6
+     - -44.8
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 14,935
+     - ``r12-top-clock.rst``

@@ -131,3 +131,36 @@ the top's registers at 792 ps on average (758 to 844 ps). The worst ends are
 and, in the path-delay group, the APB crossing into ``u_sched.cfg_head``
 (-11.3 ps against the 680 ps bound). The setup misses are listed in
 ``signoff/pending`` under ``kva_engine-routed``.
+
+R25: hold cells taken back on the routed top
+--------------------------------------------
+
+On R24's routed and extracted layout the AXI, result and candidate input ends
+still held 35 to 78 ps of hold slack at FF, against the 8 ps margin: hold
+repair had sized their cells on the placement's estimate of the clock. A new
+last stage (``flow/top/recover.tcl``) walks the worst path of every setup miss
+at SS and, slowest first, removes each hold cell (``hold*``, delay cells and
+BUFx2) whose removal keeps every end that its input net reaches 12 ps clear of
+hold at both corners (the margin and 4 ps for the estimate of a joined net,
+which came out up to 3.5 ps optimistic at FF on the trial), and gains setup at
+the end being mended; failing that it tries a faster hold master of no greater
+width. The change is routed as an ECO on the routed database (fillers off,
+incremental global route, wires of the touched nets taken up, detailed route,
+fill), extracted and timed. The stage writes the final views.
+
+On R24 (8 threads, 242 s): 4,133 hold cells removed and none resized, 2,487
+nets routed again, no router violations.
+
+=====================  =================  =================
+                       R24 (routed)       R25 (recovered)
+=====================  =================  =================
+SS setup WNS / TNS     -195.0 / -204.2 ns -93.6 / -44.8 ns
+hold SS / FF           +8.8 / +8.0        +8.8 / +8.1
+cells, HB* share       104,139, 3.5%      100,006, 3.3%
+B0 exposure            909 + 122          888 + 122
+=====================  =================  =================
+
+No end is under the 8 ps hold margin after extraction. The trial of the same
+stage on R21's layout (4 threads, with resizing as well) went from -185.1 to
+-101.4 ps. The remaining misses need the clock fixes that R21's and R22's
+records list.

@@ -46,9 +46,9 @@ foreach net [$block getNets] {
 puts "route: $renamed nets renamed apart from instances"
 
 # Write the layout before extraction, which drops the router's patches
-write_def $results/final.def
-write_db $results/final.odb
-write_verilog $results/final.v
+write_def $results/5_2_route.def
+write_db $results/5_2_route.odb
+write_verilog $results/5_2_route.v
 
 # Count what the router's checker still finds
-drt::check_drc -output_file $results/reports/final_drc.rpt
+drt::check_drc -output_file $results/reports/route_final_drc.rpt

@@ -1,14 +1,14 @@
-# Top timing on the extracted layout
+# Top timing on the extracted routed layout
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners final
+load_stage_corners 5_2_route
 
 # Extract despite the router's last markers, which the route stage counts, so the
 # timing of a layout that does not close yet can still be read
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
-write_spef $results/final.spef
+write_spef $results/5_2_route.spef
 
 # Report
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
@@ -18,8 +18,8 @@ report_checks -path_delay min -scenes fast -digits 1
 report_clock_skew
 report_clock_latency -include_internal_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 40
-report_stage_figures final
-report_clock_figures final
+report_stage_figures 5_2_route
+report_clock_figures 5_2_route
 
 # Mark the report complete for make
-close [open $results/reports/final_report.done w]
+close [open $results/reports/route_report.done w]
