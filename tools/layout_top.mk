@@ -4,7 +4,7 @@
 #   make -f tools/layout_top.mk top-check        floorplan and scan check on the placed top
 #   make -f tools/layout_top.mk top-image        picture of the placed top
 #   make -f tools/layout_top.mk top-cts          clock tree and repair behind it
-#   make -f tools/layout_top.mk top-route        global and detailed route, fill, final views
+#   make -f tools/layout_top.mk top-route        global and detailed route, fill, hold-cell recovery, final views
 #   make -f tools/layout_top.mk top-gds          GDS with the tile's layout merged in
 #   make -f tools/layout_top.mk top-route-image  picture of the routed top
 
@@ -81,16 +81,21 @@ $(TOP_RESULTS)/4_1_cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(TOP_RESULTS)/3_plac
 $(TOP_RESULTS)/4_2_repair.odb: flow/top/cts_repair.tcl $(TOP_RESULTS)/4_1_cts.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/cts_repair.tcl,4_2_repair)
 
-top-route: $(TOP_RESULTS)/reports/final_report.done
+top-route: $(TOP_RESULTS)/final.odb
 
 $(TOP_RESULTS)/5_1_global_route.odb: flow/top/global_route.tcl $(TOP_RESULTS)/4_2_repair.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/global_route.tcl,5_1_global_route)
 
-$(TOP_RESULTS)/final.odb: flow/top/route.tcl $(TOP_RESULTS)/5_1_global_route.odb
+$(TOP_RESULTS)/5_2_route.odb: flow/top/route.tcl $(TOP_RESULTS)/5_1_global_route.odb
 	$(call top_stage,flow/top/route.tcl,5_2_route)
 
-$(TOP_RESULTS)/reports/final_report.done: flow/top/final_report.tcl $(TOP_RESULTS)/final.odb
-	$(call top_stage,flow/top/final_report.tcl,final_report)
+$(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(TOP_RESULTS)/5_2_route.odb
+	$(call top_stage,flow/top/route_report.tcl,route_report)
+
+# Take back the setup that hold cells sized on placement clocks took from the routed
+# top, and route the change; this stage writes the final views
+$(TOP_RESULTS)/final.odb: flow/top/recover.tcl $(TOP_RESULTS)/reports/route_report.done
+	$(call top_stage,flow/top/recover.tcl,6_recover)
 
 # Merge the cells' and the tile's layouts into the routed DEF
 top-gds: $(TOP_RESULTS)/final.gds
@@ -108,3 +113,4 @@ $(TOP_RESULTS)/kva_engine_route.png: $(TOP_RESULTS)/final.odb flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(abspath $(TILE_LEF)) \
 	  IMAGE_DEF=$(abspath $(TOP_RESULTS)/final.def) IMAGE_PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/image.tcl
+	convert $@ -resize 1200x -colors 64 $(TOP_RESULTS)/kva_engine_route_small.png
