@@ -68,6 +68,49 @@ $(SCAN_DIR)/tile/result.txt: $(SCAN_DIR)/tile/files.f
 	  if [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(@D)/scan.log; then echo pass > $@; \
 	  else echo "scan: FAIL (exit $$status)"; tail -5 $(@D)/scan.log; exit 1; fi
 
+# Scan shift simulation through every chain of the routed engine
+#
+#   make scan-engine
+# The chains run through the top and then all eight tiles, so both netlists are
+# copied with the renaming above. The copies leave out the filler and tap cells,
+# which have no pins, because the top alone places three and a half million.
+# Other netlists can be given on the command line as SCAN_ENGINE_TOP and
+# SCAN_ENGINE_TILE, with a SCAN_ENGINE_DIR of their own.
+
+SCAN_ENGINE_DIR := $(SCAN_DIR)/engine
+SCAN_ENGINE_TOP := build/kva_engine/final.v
+SCAN_ENGINE_TILE := build/kva_tile/final.v
+
+$(SCAN_ENGINE_DIR)/files.f: $(SCAN_DIR)/cells_R.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tests/scan/kva_engine_scan_tb.sv | $(SCAN_ENGINE_TOP) $(SCAN_ENGINE_TILE)
+	@mkdir -p $(@D)
+	echo $(SCAN_DIR)/cells_R.v > $@
+	echo $(SCAN_DIR)/cells_L.v >> $@
+	echo $(SCAN_DIR)/cells_SL.v >> $@
+	echo sim/fakeram_256x128.sv >> $@
+	grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$$' $(SCAN_ENGINE_TILE) \
+	  | sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+\s+)(scan_en_tree_)/\1u_\2/' > $(@D)/tile.v
+	echo $(@D)/tile.v >> $@
+	grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$$' $(SCAN_ENGINE_TOP) \
+	  | sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+\s+)(scan_en_tree_)/\1u_\2/' > $(@D)/engine.v
+	echo $(@D)/engine.v >> $@
+	echo tests/scan/kva_engine_scan_tb.sv >> $@
+
+.PHONY: scan-engine
+scan-engine: $(SCAN_ENGINE_DIR)/result.txt
+
+$(SCAN_ENGINE_DIR)/result.txt: $(SCAN_ENGINE_DIR)/files.f
+	@echo "scan: shift through every chain of the routed engine"
+	top_flops=$$(grep -c "^ *SDF" $(SCAN_ENGINE_TOP)); tile_flops=$$(grep -c "^ *SDF" $(SCAN_ENGINE_TILE)); \
+	tiles=$$(grep -c "^ *kva_tile " $(SCAN_ENGINE_TOP)); \
+	top_latches=$$(grep -cE "^ *(DLL|DHL)[A-Za-z0-9]*_ASAP7" $(SCAN_ENGINE_TOP)); \
+	tile_latches=$$(grep -cE "^ *(DLL|DHL)[A-Za-z0-9]*_ASAP7" $(SCAN_ENGINE_TILE)); \
+	poppy sim -f $< --top kva_engine_scan_tb --seed 1 -nospecify --threads 4 --build-threads 4 \
+	  +top_flops=$$top_flops +tile_flops=$$tile_flops +tiles=$$tiles \
+	  +latches=$$((top_latches + tiles * tile_latches)) > $(@D)/scan.log 2>&1; \
+	  status=$$?; grep -E "^(SCAN|scan)" $(@D)/scan.log | tail -40; \
+	  if [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(@D)/scan.log; then echo pass > $@; \
+	  else echo "scan: FAIL (exit $$status)"; tail -5 $(@D)/scan.log; exit 1; fi
+
 # Flat timing of the routed engine across its eight tiles, each mode at the slow
 # and fast corners, with every tile's parasitics read under its instance path
 #
@@ -82,7 +125,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
 	  $(PYTHON) scripts/check_slack.py --hold --log $(FLAT_DIR)/$$run.log --key kva_engine-flat-timing || exit 1; \
 	done
 
-$(FLAT_DIR)/%.log: scripts/flat_timing.tcl | build/kva_engine/final.v build/kva_tile/final.v
+$(FLAT_DIR)/%.log: scripts/flat_timing.tcl build/kva_engine/final.v build/kva_engine/final.spef build/kva_tile/final.v build/kva_tile/final.spef
 	@mkdir -p $(@D)
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	FLOW_DIR=$(CURDIR)/flow FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/kva_engine_$$mode.sdc \
