@@ -120,14 +120,14 @@ $(B0_TARGETS): b0-exposure-%:
 signoff: layout
 	signoff run signoff/kva_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/kva_tile
 	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/kva_engine
-	$(MAKE) -k check-floorplan check-slack check-markers equiv-tile equiv-engine flat-timing xcheck scan-tile cell-mix b0-exposure
+	$(MAKE) -k check-floorplan check-slack check-markers equiv-tile equiv-engine flat-timing xcheck scan-tile scan-engine cell-mix b0-exposure
 
 # CI: function checks beside the layout, then the checks that read the layout
 ci-function: model-test unit-test function
 
 ci-layout: layout check-floorplan check-slack check-markers equiv-tile equiv-engine
 
-ci-checks: early xcheck scan-tile check-routing cell-mix b0-exposure
+ci-checks: early xcheck scan-tile scan-engine check-routing cell-mix b0-exposure
 
 ci:
 	$(MAKE) -k --output-sync=target -j2 ci-function ci-layout

@@ -282,3 +282,23 @@ view is an estimate.
      - 0
      - 14,935
      - ``r12-top-clock.rst``
+   * - R26
+     - engine
+     - flat timing
+     - -110.2
+     - -61.9
+     - -106.9 (shift)
+     - 
+     - 
+     - 
+     - ``r14-flat-timing-2.rst``
+   * - R27
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +16.3
+     - 0
+     - +10.2 (FF)
+     - 
+     - 0
+     - 7,236
+     - ``r13-tile-signoff-2.rst``

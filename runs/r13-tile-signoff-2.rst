@@ -57,3 +57,12 @@ router violations        0                0
 Project checks on this tile: SLVT 17.1% of cells, hold cells 4.98% of cell
 area (delay cells or cells named by hold repair), B0 exposure 51 against a
 budget of 2,092.
+
+R27: the tile's further whole run
+---------------------------------
+
+``signoff run signoff/kva_tile.toml -j 4`` after the record was renewed, 42
+minutes, with the top's sign-off and layout runs beside it::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS kva_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

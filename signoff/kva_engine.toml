@@ -85,8 +85,8 @@ reason = "request and reset acknowledge of the APB handshake, into the core's tw
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.ack", "u_apb_regs.reset_flag"]
-reason = "acknowledge and core reset indication of the handshake, into the APB side's two-flop synchronizer"
+from = ["u_apb_regs.ack", "u_apb_regs.reset_flag", "u_apb_regs.core_down"]
+reason = "acknowledge, core reset indication and core-in-reset level of the handshake, into the APB side's two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,8 +100,8 @@ reason = "access fields are held from the request until the acknowledge, and the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.core_rdata"]
-reason = "read data is held from the acknowledge until the request is withdrawn, and the APB side reads it only after the synchronized acknowledge"
+from = ["u_apb_regs.u_read_data.q", "u_apb_regs.core_error"]
+reason = "read data and its error flag are held from the acknowledge until the request is withdrawn, and the APB side reads them only after the synchronized acknowledge"
 
 # Resets
 [[crossing]]
@@ -109,12 +109,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, asserted at once and released through their own reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets straight in"
 
 # Fixed AXI4 fields and the scan segment of the APB domain
 [[allow]]
@@ -131,3 +125,9 @@ reason = "the reader issues every read with ID 0 and the interconnect returns th
 what = "latch"
 names = ["scan_lockup_0_entry", "scan_lockup_0_exit"]
 reason = "lockup latches at both ends of the pclk scan segment, inserted with the scan chains (DR-9)"
+
+# Scan hop out of the pclk segment
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_0_exit"]
+reason = "the exit lockup latch of the pclk scan segment feeds the first tile's chain; scan_en = 0 deselects every scan input outside shift, and shift drives both clocks from the tester as related clocks and times the hop (DR-9)"
