@@ -302,3 +302,13 @@ view is an estimate.
      - 0
      - 7,236
      - ``r13-tile-signoff-2.rst``
+   * - R28
+     - engine
+     - sign-off, SIGNOFF FAIL
+     - -111.2
+     - -64.6
+     - -108 (shift)
+     - 
+     - 0
+     - 14,935
+     - ``r15-top-signoff.rst``

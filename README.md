@@ -21,8 +21,10 @@ drawn by `make top-route-image`).
 GDS. The tile passes every check of the sign-off command; the whole run of
 run R23 failed only the record check, whose figures were the earlier
 layout's, and the figures are now recorded (R27 holds the further whole run).
-The top misses the core clock by 93.6 ps at the slow corner and has had one
-whole sign-off run (R28). RTL freeze is declared below.
+The tile is signed off (SIGNOFF PASS, run R27). The top misses the core clock by 93.6 ps at
+the slow corner; its first whole sign-off run (R28) passed 22 checks and failed slack,
+electrical, crossings, constrained, power, ir and record, each listed in `signoff/pending`.
+CI (`.ci/run`) was last run end to end from a clean clone before this session's flow changes; the run started on `70dcc1a` did not finish before the session ended. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -55,7 +57,7 @@ run. Figures that rest on the SRAM's typical-only view are estimates.
 | scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine: R27 | R17 | met at the tile |
 | no control output unknown after reset | none | none | R14 | met |
 | DRC, LVS, tile | clean | DRC 0 beyond the stock classes, LVS passes | R23 | met |
-| top: sign-off | SIGNOFF PASS | R28 | R28 | open |
+| top: sign-off | SIGNOFF PASS | 22 passed; slack, electrical, crossings, constrained, power, ir, record fail | R28 | open |
 
 ## What is closed and what is open
 
