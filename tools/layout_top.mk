@@ -94,7 +94,7 @@ $(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(TOP_RESULT
 
 # Take back the setup that hold cells sized on placement clocks took from the routed
 # top, and route the change; this stage writes the final views
-$(TOP_RESULTS)/final.odb: flow/top/recover.tcl $(TOP_RESULTS)/reports/route_report.done
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef &: flow/top/recover.tcl $(TOP_RESULTS)/reports/route_report.done
 	$(call top_stage,flow/top/recover.tcl,6_recover)
 
 # Merge the cells' and the tile's layouts into the routed DEF
