@@ -76,6 +76,10 @@ $(SCAN_DIR)/tile/result.txt: $(SCAN_DIR)/tile/files.f
 # which have no pins, because the top alone places three and a half million.
 # Other netlists can be given on the command line as SCAN_ENGINE_TOP and
 # SCAN_ENGINE_TILE, with a SCAN_ENGINE_DIR of their own.
+# The simulator's optimized levels stall on the engine after about two hundred
+# cycles (fault 799, time stands still), although level 0 finds no ring there, so
+# the run is held at POPPY_OPT=0. The outer limit turns any other stall into a
+# failure.
 
 SCAN_ENGINE_DIR := $(SCAN_DIR)/engine
 SCAN_ENGINE_TOP := build/kva_engine/final.v
@@ -104,7 +108,7 @@ $(SCAN_ENGINE_DIR)/result.txt: $(SCAN_ENGINE_DIR)/files.f
 	tiles=$$(grep -c "^ *kva_tile " $(SCAN_ENGINE_TOP)); \
 	top_latches=$$(grep -cE "^ *(DLL|DHL)[A-Za-z0-9]*_ASAP7" $(SCAN_ENGINE_TOP)); \
 	tile_latches=$$(grep -cE "^ *(DLL|DHL)[A-Za-z0-9]*_ASAP7" $(SCAN_ENGINE_TILE)); \
-	poppy sim -f $< --top kva_engine_scan_tb --seed 1 -nospecify --threads 4 --build-threads 4 \
+	POPPY_OPT=0 timeout 1800 poppy sim -f $< --top kva_engine_scan_tb --seed 1 -nospecify --threads 4 --build-threads 4 \
 	  +top_flops=$$top_flops +tile_flops=$$tile_flops +tiles=$$tiles \
 	  +latches=$$((top_latches + tiles * tile_latches)) > $(@D)/scan.log 2>&1; \
 	  status=$$?; grep -E "^(SCAN|scan)" $(@D)/scan.log | tail -40; \
