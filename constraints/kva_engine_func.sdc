@@ -84,13 +84,6 @@ set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # Scan hops into the tiles
-# A tile's scan inputs, like the engine's, reach only its flops' scan inputs, which
-# scan_en = 0 deselects here, so the hops from one tile's chain into the next are not
-# timed in this mode. Shift times them at the tester's 10 ns.
-set tile_scan_inputs {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == kva_tile" *]] {
-  if {[string match {*/scan_in*} [get_full_name $pin]]} {
-    lappend tile_scan_inputs $pin
-  }
-}
-set_false_path -through $tile_scan_inputs
+# No exception is needed for the hops between tile chains. Only the hop from the pclk
+# segment's exit latch into the first tile is a timed path here, and the crossing bound
+# above covers it.
