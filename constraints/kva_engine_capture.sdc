@@ -84,6 +84,16 @@ set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # Scan hops into the tiles
-# No exception is needed for the hops between tile chains. Only the hop from the pclk
-# segment's exit latch into the first tile is a timed path here, and the crossing bound
-# above covers it.
+# A tile's scan inputs, like the engine's, reach only its flops' scan inputs, which
+# scan_en = 0 deselects here, so the hops into the tiles' chains are not timed in this
+# mode. Shift times them at the tester's 10 ns. The first tile's scan_in[0] is left
+# out: chain 0 reaches it from the pclk segment's exit latch, and the crossing bound
+# above covers that hop.
+set tile_scan_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == kva_tile" *]] {
+  set name [get_full_name $pin]
+  if {[string match {*/scan_in*} $name] && ![string match {gen_tile?0?.u_tile/scan_in?0?} $name]} {
+    lappend tile_scan_inputs $pin
+  }
+}
+set_false_path -through $tile_scan_inputs
