@@ -65,9 +65,8 @@ puts "cts_repair: test_mode buffered with $hop buffers along the spine"
 set hold_cells [get_lib_cells */HB*]
 set_dont_use $hold_cells
 
-# Repair data slew to 85 ps, so the B0 limit of 80 ps has few nets to mend. Case
-# analysis holds scan_en and test_mode constant here, so their nets need -case_ports.
-repair_design -slew_margin $data_slew_margin -case_ports
+# Repair data slew to 85 ps, so the B0 limit of 80 ps has few nets to mend
+repair_design -slew_margin $data_slew_margin
 
 # Repair setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

@@ -59,6 +59,8 @@ set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
 
 # Placement
 set place_density 0.45
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set scan_enable_root_cell BUFx12f_ASAP7_75t_R
 
 # Clock tree
 # Price the tree's wires on M4 and M5, where it runs, not at the platform's 51 ohm/um
