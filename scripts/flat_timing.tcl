@@ -10,14 +10,21 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design kva_engine
 
-# Read the constraints of the mode, with the tree built, and the parasitics of each instance
+# Read the parasitics of each instance, then the constraints of the mode with the tree
+# built, and the parasitics once more. The port budgets take as reference the register
+# nearest the mean clock arrival when the constraints are read, so the wires must be
+# annotated by then.
+proc read_parasitics {} {
+  read_spef $::env(TOP_SPEF)
+  foreach tile [get_cells -filter "ref_name == kva_tile" *] {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+  }
+}
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(TOP_SPEF)
-foreach tile [get_cells -filter "ref_name == kva_tile" *] {
-  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-}
+read_parasitics
 
 # Report
 puts "flat: $::env(FLAT_MODE) $corner"

@@ -13,8 +13,13 @@ proc save_stage {stage} {
   write_def $::results/$stage.def
 }
 
-# Load a saved top stage with the slow and fast corners, for work behind the clock tree
-proc load_stage_corners {stage} {
+# Load a saved top stage with the slow and fast corners, for work behind the clock tree.
+# The wires are annotated before the constraints are read, from placement or from the
+# SPEF given, since the port budgets take as reference the register nearest the mean
+# clock arrival when they are read. Read before any wires, the reference was a register
+# that clocked 50 ps before the routed mean at SS, and every port path was timed 50 ps
+# off (run R29).
+proc load_stage_corners {stage {parasitics placement}} {
   if {$::tile_fast_lib eq ""} {
     error "TILE_FAST_LIB is not set"
   }
@@ -29,6 +34,15 @@ proc load_stage_corners {stage} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layers $::clock_wire_layers
   route_clock_trunk
+  if {$::clock_tree_built} {
+    if {$parasitics eq "placement"} {
+      estimate_parasitics -placement
+    } else {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $parasitics
+      }
+    }
+  }
   read_sdc $::top_sdc
 }
 

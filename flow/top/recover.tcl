@@ -5,7 +5,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # Load the routed top at both corners
 set ::clock_tree_built 1
-load_stage_corners 5_2_route
+load_stage_corners 5_2_route $results/5_2_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_2_route.spef
 }

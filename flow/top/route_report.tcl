@@ -2,13 +2,22 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] load.tcl]
 
-set ::clock_tree_built 1
+# Load without port budgets, which take their reference register from the extracted
+# clock arrival below
+set ::clock_tree_built 0
 load_stage_corners 5_2_route
 
 # Extract despite the router's last markers, which the route stage counts, so the
 # timing of a layout that does not close yet can still be read
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
 write_spef $results/5_2_route.spef
+
+# Read the constraints again with the tree built, then the parasitics once more
+set ::clock_tree_built 1
+read_sdc $top_sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_2_route.spef
+}
 
 # Report
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
