@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 4_2_repair
+load_stage_corners 4_3_shift_hold
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
