@@ -3,7 +3,7 @@
 #   make -f tools/layout_top.mk top-place        floorplan to detailed placement
 #   make -f tools/layout_top.mk top-check        floorplan and scan check on the placed top
 #   make -f tools/layout_top.mk top-image        picture of the placed top
-#   make -f tools/layout_top.mk top-cts          clock tree and repair behind it
+#   make -f tools/layout_top.mk top-cts          clock tree, repair behind it and hold repair in shift
 #   make -f tools/layout_top.mk top-route        global and detailed route, fill, hold-cell recovery, final views
 #   make -f tools/layout_top.mk top-gds          GDS with the tile's layout merged in
 #   make -f tools/layout_top.mk top-route-image  picture of the routed top
@@ -21,9 +21,10 @@ TILE_LEF ?= build/kva_tile/kva_tile.lef
 TILE_LIB ?= build/kva_tile/kva_tile_slow.lib
 TILE_FAST_LIB ?= build/kva_tile/kva_tile_fast.lib
 TOP_SDC ?= constraints/kva_engine_func.sdc
+TOP_SHIFT_SDC ?= constraints/kva_engine_shift.sdc
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TILE_LEF=$(abspath $(TILE_LEF)) \
-  TILE_LIB=$(abspath $(TILE_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) ROUTE_THREADS=$(ROUTE_THREADS)
+  TILE_LIB=$(abspath $(TILE_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) ROUTE_THREADS=$(ROUTE_THREADS)
 TOP_COMMON = flow/top/settings.tcl flow/top/load.tcl
 
 # Run one stage: $(1) script, $(2) output stage
@@ -73,7 +74,7 @@ $(TOP_RESULTS)/kva_engine_place.png: $(TOP_RESULTS)/3_place.odb flow/top/image.t
 # Detailed routing takes ROUTE_THREADS (default 4).
 ROUTE_THREADS ?= 4
 
-top-cts: $(TOP_RESULTS)/4_2_repair.odb
+top-cts: $(TOP_RESULTS)/4_3_shift_hold.odb
 
 $(TOP_RESULTS)/4_1_cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(TOP_RESULTS)/3_place.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/cts.tcl,4_1_cts)
@@ -81,9 +82,12 @@ $(TOP_RESULTS)/4_1_cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(TOP_RESULTS)/3_plac
 $(TOP_RESULTS)/4_2_repair.odb: flow/top/cts_repair.tcl $(TOP_RESULTS)/4_1_cts.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/cts_repair.tcl,4_2_repair)
 
+$(TOP_RESULTS)/4_3_shift_hold.odb: flow/top/shift_hold.tcl $(TOP_RESULTS)/4_2_repair.odb $(TOP_SHIFT_SDC) $(TILE_LIB) $(TILE_FAST_LIB)
+	$(call top_stage,flow/top/shift_hold.tcl,4_3_shift_hold)
+
 top-route: $(TOP_RESULTS)/final.odb
 
-$(TOP_RESULTS)/5_1_global_route.odb: flow/top/global_route.tcl $(TOP_RESULTS)/4_2_repair.odb $(TILE_LIB) $(TILE_FAST_LIB)
+$(TOP_RESULTS)/5_1_global_route.odb: flow/top/global_route.tcl $(TOP_RESULTS)/4_3_shift_hold.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/global_route.tcl,5_1_global_route)
 
 $(TOP_RESULTS)/5_2_route.odb: flow/top/route.tcl $(TOP_RESULTS)/5_1_global_route.odb
