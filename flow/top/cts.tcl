@@ -175,6 +175,11 @@ for {set column [expr {$columns / 2 - 1}]} {$column >= 0} {incr column -1} {
   dict set tap_nets $column [add_clock_buffer clock_tap_$column $trunk_cell $x $spine_y $west_net]
   set west_x $x
 }
+
+# Hang the interface tap at the end of the west arm. Fed from the root through pads
+# instead, its registers clocked 13 ps after the mean at SS and 24 ps before it at FF
+# once routed, and the outputs that they launch missed setup by 168 ps behind output
+# hold cells (run R29).
 set west_net [trunk_line clock_west_interface $west_x $interface_x $west_net]
 dict set tap_nets interface [add_clock_buffer clock_tap_interface $trunk_cell $interface_x $spine_y $west_net]
 set east_net $feed_net
@@ -329,6 +334,25 @@ foreach name $column_registers {
 set register_target [expr {$register_sum / [llength $column_registers]}]
 puts [format "cts: column registers at %.1f ps on average" $register_target]
 pad_tap interface $register_target
+
+# Compare the interface registers with the column registers at both corners
+proc mean_arrival {registers corner} {
+  set arrivals {}
+  for {set index 0} {$index < [llength $registers]} {incr index 5} {
+    set arrival [clock_arrival [get_pins [lindex $registers $index]/CLK] $corner]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return -1
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+foreach corner {slow fast} {
+  puts [format "cts: %s corner, interface registers at %.1f ps and column registers at %.1f ps on average" \
+    $corner [mean_arrival $interface_registers $corner] [mean_arrival $column_registers $corner]]
+}
 
 # Repeat clock wires whose far end is slow, such as branches led round the keep-out
 set clock_pins [concat [get_pins clkbuf_*/A] [all_registers -clock_pins]]
