@@ -8,11 +8,137 @@ load_stage 3_1_global
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_cell
 
-# Buffer scan_en at its port and give it a tree with the enable switching. Case analysis
-# holds it constant in the functional constraints, and repair leaves a constant net alone:
-# unbuffered, its SE pins saw 415 ps of slew (run R28).
+# Hold the port buffers. Setup repair took out those of apb_psel and apb_penable, and
+# hold repair made the res_ready buffer a 144 ps delay cell (run R31).
+set port_buffers {}
+foreach port [get_ports *] {
+  foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] {
+    if {[get_property $cell ref_name] eq $port_buffer_cell} {
+      lappend port_buffers [get_full_name $cell]
+    }
+  }
+}
+set port_buffers [lsort -unique $port_buffers]
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers held"
+
+# Buffer scan_en at its port and build its tree by location, leaves first. Left to
+# repair alone, the tree had leaf buffers 190 um from their loads and 630 ps of slew at
+# scan enable pins once routed (run R31).
 insert_buffer -buffer_cell $scan_enable_root_cell -net [get_nets -of_objects [get_ports scan_en]] \
   -buffer_name scan_en_root -net_name scan_en_root_net
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order pins along bands of rows, alternating direction, and cut them into groups of
+# at most the fanout whose pins lie within the span of the group's first
+proc location_groups {iterms fanout span} {
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set band [expr {($y - $::core_bottom) / round($::scan_enable_band * $::dbu)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $x $y $iterm]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set groups {}
+  set group {}
+  set limit [expr {round($span * $::dbu)}]
+  foreach entry $keyed {
+    lassign $entry band along x y iterm
+    if {[llength $group] > 0} {
+      lassign [lindex $group 0] first_x first_y
+      if {[llength $group] >= $fanout || abs($x - $first_x) > $limit || abs($y - $first_y) > $limit} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group [list $x $y $iterm]
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+set root_inst [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set root_net [[$root_inst findITerm Y] getNet]
+
+# Take the enable's loads off the buffers that synthesis put behind the port
+set loads {}
+set old_buffers {}
+set frontier [list $root_net]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]] && [$inst findITerm Y] ne "NULL"} {
+        lappend old_buffers $inst
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set frontier $next
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "place: [llength $old_buffers] buffers taken off the scan enable's [llength $loads] loads"
+set span $scan_enable_span
+set level 0
+while {[llength $loads] > $scan_enable_fanout} {
+  set master [$db findMaster [expr {$level == 0 ? $scan_enable_buffer : $scan_enable_root_cell}]]
+  set next_loads {}
+  set index 0
+  foreach group [location_groups $loads $scan_enable_fanout $span] {
+    set name "scan_en_tree_${level}_$index"
+    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master $name]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $root_net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend next_loads [$buffer findITerm A]
+    incr index
+  }
+  puts "place: scan enable tree level $level, $index buffers"
+  set loads $next_loads
+  set span [expr {$span * 3}]
+  incr level
+}
+detailed_placement
+
+# Repair the tree's slew with the enable switching. Case analysis holds it constant in
+# the functional constraints, and repair leaves a constant net alone.
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

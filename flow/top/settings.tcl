@@ -61,6 +61,11 @@ set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
 set place_density 0.45
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set scan_enable_root_cell BUFx12f_ASAP7_75t_R
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
+# Leaf groups span at most this far, and each level up three times as far
+set scan_enable_span 30.0
+set scan_enable_band 10.8
 
 # Clock tree
 # Price the tree's wires on M4 and M5, where it runs, not at the platform's 51 ohm/um
