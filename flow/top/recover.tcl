@@ -66,6 +66,13 @@ proc try_removal {inst ends endpoint setup_before} {
       lappend loads $iterm
     }
   }
+
+  # Leave the cell where a held cell, such as a port buffer, would have to move nets
+  foreach load $loads {
+    if {[[$load getInst] isDoNotTouch]} {
+      return 0
+    }
+  }
   $input disconnect
   foreach load $loads {
     $load disconnect
