@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 set ::clock_tree_built 0
 open_stage_corners $::env(TILE_BUILD)/3_place.odb
@@ -53,7 +54,7 @@ if {[llength $sram_gates] != 8} {
 }
 
 # Build the register tree
-clock_tree_synthesis -max_slew $clock_sink_slew -max_skew $clock_skew_limit
+build_clock_trees $clock_sink_slew $clock_skew_limit
 estimate_parasitics -placement
 
 # Aim the SRAM clocks ahead of the mean register clock

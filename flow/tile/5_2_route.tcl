@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(ROUTE_THREADS)
 
 set ::clock_tree_built 1
@@ -12,9 +13,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $::env(TILE_BUILD)/reports/route_drc.rpt -verbose 1
 
 # Mend hold and setup on the extracted routes, routing each round again
-set_extraction_rules_file $::platform_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -route_args [list -output_drc $::env(TILE_BUILD)/reports/route_drc.rpt]
+use_extraction_rules $::platform_dir/rcx_patterns.rules
+repair_timing_on_routes $routed_setup_margin $hold_margin $::env(TILE_BUILD)/reports/route_drc.rpt
 
 # Fill the rows with plain fillers
 filler_placement $fill_cells

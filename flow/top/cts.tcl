@@ -239,10 +239,10 @@ detailed_placement
 
 # Build the gated branches and pclk first, then the trees below the taps, which then
 # balance the gates by the branches behind them and the tiles by their views' latency
-clock_tree_synthesis -clk_nets [lmap net [concat $gated_nets [list $apb_clock_net]] {$net getName}] \
-  -max_slew $clock_sink_slew -max_skew $clock_skew_limit
-clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] {$net getName}] \
-  -max_slew $clock_sink_slew -max_skew $clock_skew_limit
+build_clock_trees $clock_sink_slew $clock_skew_limit \
+  -clk_nets [lmap net [concat $gated_nets [list $apb_clock_net]] {$net getName}]
+build_clock_trees $clock_sink_slew $clock_skew_limit \
+  -clk_nets [lmap net [dict values $tap_nets] {$net getName}]
 estimate_parasitics -placement
 
 # Time the tree with the port budgets that follow it

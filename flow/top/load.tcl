@@ -1,3 +1,6 @@
+# Shared procedures of the top stages
+source $::env(LAYOUT_HOOKS)
+
 # Load a saved top stage
 proc load_stage {stage} {
   foreach lib [concat $::slow_libs [list $::tile_lib]] {
@@ -99,7 +102,7 @@ proc report_stage_figures {stage} {
 proc route_clock_trunk {} {
   set nets [get_nets -quiet {clock_root clock_feed_* clock_west_* clock_east_* clock_tap_*}]
   if {[llength $nets] > 0} {
-    set_net_routing -layers $::trunk_layers $nets
+    keep_net_layers $::trunk_layers $nets
   }
 }
 

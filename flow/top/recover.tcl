@@ -202,8 +202,7 @@ global_route -end_incremental
 
 # Clear a stop file left by an earlier route, then route
 file delete -force $results/stop_route
-detailed_route -output_drc $results/reports/recover_route_drc.rpt -verbose 1 \
-  -droute_stop_file $results/stop_route
+route_until_stopped $results/reports/recover_route_drc.rpt $results/stop_route
 
 # Fill the rows again
 filler_placement $fill_cells
@@ -219,7 +218,7 @@ write_verilog $results/final.v
 drt::check_drc -output_file $results/reports/recover_drc.rpt
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end

@@ -9,25 +9,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Route on the global routes' guides; a stop file ends the route early with what it has
 file mkdir $results/reports
-detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1 \
-  -droute_stop_file $results/stop_route
+route_until_stopped $results/reports/route_drc.rpt $results/stop_route
 
 # Mend the markers left beside the keep-out, going on from the wires where mending
 # alone does not close the route
-set left [finish_route]
+set left [mend_route]
 for {set round 1} {$left > 0 && $round <= $route_rounds && ![file exists $results/stop_route]} {incr round} {
   puts "route: $left violations left, routing again (round $round)"
-  detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1 \
-    -droute_stop_file $results/stop_route
-  set left [finish_route]
+  route_until_stopped $results/reports/route_drc.rpt $results/stop_route
+  set left [mend_route]
 }
 puts "route: $left violations left"
 
 # Mend hold on the extracted routes, routing each round again
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -rounds $route_repair_rounds -hold_margin $hold_margin \
-  -route_args [list -output_drc $results/reports/route_drc.rpt -droute_stop_file $results/stop_route \
-    -droute_time_limit $route_repair_seconds]
+use_extraction_rules $platform_dir/rcx_patterns.rules
+repair_hold_on_routes $route_repair_rounds $hold_margin $results/reports/route_drc.rpt $results/stop_route \
+  $route_repair_seconds
 
 # Fill the rows with plain fillers
 filler_placement $fill_cells

@@ -9,7 +9,7 @@ load_stage_corners 5_2_route
 
 # Extract despite the router's last markers, which the route stage counts, so the
 # timing of a layout that does not close yet can still be read
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 write_spef $results/5_2_route.spef
 
 # Read the constraints again with the tree built, then the parasitics once more
