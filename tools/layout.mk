@@ -5,11 +5,13 @@ FLOW_HOME ?= /opt/orfs/flow
 TILE_BUILD ?= build/kva_tile
 TILE_NETLIST ?= build/syn/kva_tile/synth.v
 TILE_SDC ?= constraints/kva_tile_func.sdc
+# The router's own commands, behind the names that the stage scripts call
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 TILE_FLOW := flow/tile
 TILE_LOGS := $(TILE_BUILD)/logs
 TILE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow TILE_BUILD=$(TILE_BUILD) \
-	TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC)
+	TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS))
 
 # Run one stage script; its log goes under the build folder
 define run_stage
@@ -56,7 +58,7 @@ TILE_STAGE_DEPS := flow/common/platform.tcl $(TILE_FLOW)/settings.tcl $(TILE_SDC
 # Detailed routing takes 8 threads when the machine is otherwise quiet
 ROUTE_THREADS ?= 8
 
-$(TILE_BUILD)/4_1_cts.odb: $(TILE_FLOW)/4_1_cts.tcl $(TILE_BUILD)/3_place.odb $(TILE_STAGE_DEPS)
+$(TILE_BUILD)/4_1_cts.odb: $(TILE_FLOW)/4_1_cts.tcl $(TILE_BUILD)/3_place.odb $(TILE_STAGE_DEPS) $(LAYOUT_HOOKS)
 	$(call run_stage,4_1_cts)
 
 $(TILE_BUILD)/4_2_repair.odb: $(TILE_FLOW)/4_2_repair.tcl $(TILE_BUILD)/4_1_cts.odb $(TILE_STAGE_DEPS)
@@ -66,7 +68,7 @@ $(TILE_BUILD)/5_1_global_route.odb: $(TILE_FLOW)/5_1_global_route.tcl $(TILE_BUI
 	$(call run_stage,5_1_global_route)
 
 $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef &: \
-		$(TILE_FLOW)/5_2_route.tcl $(TILE_BUILD)/5_1_global_route.odb $(TILE_STAGE_DEPS)
+		$(TILE_FLOW)/5_2_route.tcl $(TILE_BUILD)/5_1_global_route.odb $(TILE_STAGE_DEPS) $(LAYOUT_HOOKS)
 	@mkdir -p $(TILE_LOGS)
 	$(TILE_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 		-log $(TILE_LOGS)/5_2_route.log $(TILE_FLOW)/5_2_route.tcl

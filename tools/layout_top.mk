@@ -12,6 +12,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+# The router's own commands, behind the names that the stage scripts call
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 TOP_RESULTS ?= build/kva_engine
 
@@ -24,7 +26,8 @@ TOP_SDC ?= constraints/kva_engine_func.sdc
 TOP_SHIFT_SDC ?= constraints/kva_engine_shift.sdc
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TILE_LEF=$(abspath $(TILE_LEF)) \
-  TILE_LIB=$(abspath $(TILE_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) ROUTE_THREADS=$(ROUTE_THREADS)
+  TILE_LIB=$(abspath $(TILE_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) ROUTE_THREADS=$(ROUTE_THREADS) \
+  LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS))
 TOP_COMMON = flow/top/settings.tcl flow/top/load.tcl
 
 # Run one stage: $(1) script, $(2) output stage
@@ -76,7 +79,7 @@ ROUTE_THREADS ?= 4
 
 top-cts: $(TOP_RESULTS)/4_3_shift_hold.odb
 
-$(TOP_RESULTS)/4_1_cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(TOP_RESULTS)/3_place.odb $(TILE_LIB) $(TILE_FAST_LIB)
+$(TOP_RESULTS)/4_1_cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/3_place.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/cts.tcl,4_1_cts)
 
 $(TOP_RESULTS)/4_2_repair.odb: flow/top/cts_repair.tcl $(TOP_RESULTS)/4_1_cts.odb $(TILE_LIB) $(TILE_FAST_LIB)
@@ -90,15 +93,15 @@ top-route: $(TOP_RESULTS)/final.odb
 $(TOP_RESULTS)/5_1_global_route.odb: flow/top/global_route.tcl $(TOP_RESULTS)/4_3_shift_hold.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/global_route.tcl,5_1_global_route)
 
-$(TOP_RESULTS)/5_2_route.odb: flow/top/route.tcl $(TOP_RESULTS)/5_1_global_route.odb
+$(TOP_RESULTS)/5_2_route.odb: flow/top/route.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/5_1_global_route.odb
 	$(call top_stage,flow/top/route.tcl,5_2_route)
 
-$(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(TOP_RESULTS)/5_2_route.odb
+$(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/5_2_route.odb
 	$(call top_stage,flow/top/route_report.tcl,route_report)
 
 # Take back the setup that hold cells sized on placement clocks took from the routed
 # top, and route the change; this stage writes the final views
-$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef &: flow/top/recover.tcl $(TOP_RESULTS)/reports/route_report.done
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef &: flow/top/recover.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/reports/route_report.done
 	$(call top_stage,flow/top/recover.tcl,6_recover)
 
 # Merge the cells' and the tile's layouts into the routed DEF
