@@ -145,3 +145,15 @@ proc report_clock_figures {stage} {
       [llength $sorted] [llength $registers]]
   }
 }
+
+# Ends under the hold margin at either corner
+proc narrow_hold_ends {} {
+  set count 0
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $::hold_margin} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -11,17 +11,6 @@ foreach corner {slow fast} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Ends under the hold margin at either corner
-proc narrow_hold_ends {} {
-  set count 0
-  foreach pin [sta::endpoints] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $::hold_margin} {
-      incr count
-    }
-  }
-  return $count
-}
 report_stage_figures recover_before
 puts "recover: [narrow_hold_ends] ends under the hold margin of $hold_margin ps before the edits"
 
@@ -211,27 +200,5 @@ global_route -end_incremental
 file delete -force $results/stop_route
 route_until_stopped $results/reports/recover_route_drc.rpt $results/stop_route
 
-# Fill the rows again
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Write the views ahead of extraction, which drops the router's patches
-write_def $results/final.def
-write_db $results/final.odb
-write_verilog $results/final.v
-
-# Count what the router's checker still finds
-drt::check_drc -output_file $results/reports/recover_drc.rpt
-
-# Time the extracted layout
-extract_for_timing $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-report_checks -path_delay max -scenes slow -digits 1
-report_checks -path_delay min -scenes fast -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 40
-report_stage_figures final
-report_clock_figures final
-puts "recover: [narrow_hold_ends] ends under the hold margin of $hold_margin ps after extraction"
+# Save the routed edits; the next stage routes them clean in a session of its own
+save_stage 6_1_recover

@@ -97,6 +97,8 @@ set keepout_ring 4.0
 # Detailed route
 # Further calls of the router where mending leaves violations
 set route_rounds 1
+# Calls of the router on the recovered top, in the finishing stage
+set finish_rounds 4
 # Rounds and router time for the hold repair on extracted routes
 set route_repair_rounds 2
 set route_repair_seconds 420

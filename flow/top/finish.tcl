@@ -1,0 +1,73 @@
+# Top route clean-up, fill and final views
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+set_thread_count $::env(ROUTE_THREADS)
+
+# Read the recovered top at both corners, without constraints while it is routed.
+# Routed again in the recovery's own session, the edits ended with 2,236 violations
+# on M1 after each call; in a session of its own one call left 40 (run R32).
+define_corners slow fast
+foreach lib [concat $slow_libs [list $tile_lib]] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs [list $tile_fast_lib]] {
+  read_liberty -corner fast $lib
+}
+read_db $results/6_1_recover.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Count the router's checker's violations
+proc route_violations {report} {
+  drt::check_drc -output_file $report
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Route on the wires while the count falls
+file mkdir $results/reports
+set left [route_violations $results/reports/finish_drc.rpt]
+for {set round 1} {$left > 0 && $round <= $finish_rounds} {incr round} {
+  puts "finish: $left violations, routing again (round $round)"
+  detailed_route -output_drc $results/reports/finish_route_drc.rpt -verbose 1
+  set before $left
+  set left [route_violations $results/reports/finish_drc.rpt]
+  if {$left >= $before} {
+    break
+  }
+}
+puts "finish: $left violations left"
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the views ahead of extraction, which drops the router's patches
+write_def $results/final.def
+write_db $results/final.odb
+write_verilog $results/final.v
+
+# Count what the router's checker still finds
+drt::check_drc -output_file $results/reports/final_drc.rpt
+
+# Extract, then read the constraints with the tree built and the parasitics again
+extract_for_timing $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
+set ::clock_tree_built 1
+read_sdc $top_sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/final.spef
+}
+
+# Report
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 40
+report_stage_figures final
+report_clock_figures final
+puts "finish: [narrow_hold_ends] ends under the hold margin of $hold_margin ps after extraction"
