@@ -4,7 +4,7 @@
 #   make -f tools/layout_top.mk top-check        floorplan and scan check on the placed top
 #   make -f tools/layout_top.mk top-image        picture of the placed top
 #   make -f tools/layout_top.mk top-cts          clock tree, repair behind it and hold repair in shift
-#   make -f tools/layout_top.mk top-route        global and detailed route, fill, hold-cell recovery, final views
+#   make -f tools/layout_top.mk top-route        global and detailed route, hold-cell recovery, clean-up, fill, final views
 #   make -f tools/layout_top.mk top-gds          GDS with the tile's layout merged in
 #   make -f tools/layout_top.mk top-route-image  picture of the routed top
 
@@ -100,9 +100,13 @@ $(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(LAYOUT_HOO
 	$(call top_stage,flow/top/route_report.tcl,route_report)
 
 # Take back the setup that hold cells sized on placement clocks took from the routed
-# top, and route the change; this stage writes the final views
-$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef &: flow/top/recover.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/reports/route_report.done
-	$(call top_stage,flow/top/recover.tcl,6_recover)
+# top, and route the change
+$(TOP_RESULTS)/6_1_recover.odb: flow/top/recover.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/reports/route_report.done
+	$(call top_stage,flow/top/recover.tcl,6_1_recover)
+
+# Route the recovered top clean in a session of its own, fill, and write the final views
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_1_recover.odb
+	$(call top_stage,flow/top/finish.tcl,6_2_finish)
 
 # Merge the cells' and the tile's layouts into the routed DEF
 top-gds: $(TOP_RESULTS)/final.gds
