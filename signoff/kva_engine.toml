@@ -9,6 +9,11 @@ synth = "build/syn/kva_engine/synth.v"
 def = "build/kva_engine/final.def"
 gds = "build/kva_engine/final.gds"
 
+# Power from the workload run with pclk at its functional 10 ns. The bench runs APB at
+# 2.5 ns by default to shorten the bias table writes.
+[power]
+workload = "test=workload +pclk_ns=10"
+
 # Modes
 [[mode]]
 name = "func"
