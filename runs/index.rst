@@ -312,3 +312,73 @@ view is an estimate.
      - 0
      - 14,935
      - ``r15-top-signoff.rst``
+   * - R29
+     - engine
+     - routed, recovered, interface tap fed from the root
+     - -160.4
+     - -39.0
+     - -89.2 (SS)
+     - 0
+     - 0
+     - 15,341
+     - ``r16-top-closure-3.rst``
+   * - R30
+     - engine
+     - routed, scan hops into the tiles timed
+     - -592.4
+     - -267.0
+     - -18.1 (SS)
+     - 0
+     - 55
+     - 14,906
+     - ``r16-top-closure-3.rst``
+   * - R31
+     - engine
+     - routed, recovered
+     - -154.1
+     - -67.2
+     - -18.1 (SS)
+     - 0
+     - 20
+     - 14,751
+     - ``r16-top-closure-3.rst``
+   * - R32
+     - engine
+     - routed, recovered, finished
+     - -69.4
+     - -24.2
+     - -1.3 (SS)
+     - 0
+     - 40
+     - 15,095
+     - ``r16-top-closure-3.rst``
+   * - R33
+     - engine
+     - sign-off checks on R31, SIGNOFF FAIL
+     - -146.5
+     - -60.0
+     - -4.7 (FF)
+     - 
+     - 
+     - 14,751
+     - ``r16-top-closure-3.rst``
+   * - R34
+     - engine
+     - sign-off checks on R32, open
+     - -56.2
+     - -12.1
+     - -7.0 (FF)
+     - 
+     - 40
+     - 15,095
+     - ``r16-top-closure-3.rst``
+   * - R35
+     - engine
+     - flat timing on R32
+     - -71.2
+     - -24.8
+     - -3.4 (FF)
+     - 
+     - 
+     - 
+     - ``r16-top-closure-3.rst``

@@ -14,50 +14,50 @@ scales by 1/n and accumulates the weighted values in 40-bit fixed point.
 
 The routed engine, 977.6 x 325.9 um: the interface region on the west edge,
 the eight tiles in four columns (lower row R0, upper row mirrored), the spine
-between them with the monitor keep-out at a third of the width (run R24,
+between them with the monitor keep-out at a third of the width (run R32,
 drawn by `make top-route-image`).
 
 **Status: not signed off.** Both levels are routed at full size and have a
-GDS. The tile passes every check of the sign-off command; the whole run of
-run R23 failed only the record check, whose figures were the earlier
-layout's, and the figures are now recorded (R27 holds the further whole run).
-The tile is signed off (SIGNOFF PASS, run R27). The top misses the core clock by 93.6 ps at
-the slow corner; its first whole sign-off run (R28) passed 22 checks and failed slack,
-electrical, crossings, constrained, power, ir and record, each listed in `signoff/pending`.
-CI (`.ci/run`) was last run end to end from a clean clone before this session's flow changes; the run started on `70dcc1a` did not finish before the session ended. RTL freeze is declared below.
+GDS. The tile is signed off (SIGNOFF PASS, run R27). The top misses the core
+clock by 69.4 ps at the slow corner in the flow's own extracted timing (run
+R32); its last whole sign-off run (R28) and the partial runs since (R33, R34)
+leave slack, electrical, power, ir and record open, each listed in
+`signoff/pending`. A clean clone of `6729d5d` ran `.ci/run` with the result
+given under CI below. RTL freeze is declared below.
 
 ## Targets and results
 
-Figures come from the flow and RTL as committed in `892289e`; the run names
+Figures come from the flow and RTL as committed in `6729d5d` (tile figures from R23 and R27 on the same tile sources); the run names
 refer to [runs/index.rst](runs/index.rst), where each record says what was
 run. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +16.3 ps setup (SS), +10.2 ps hold (FF) | R23 | met |
-| core clock at SS, engine top, routed | setup and hold met | -93.6 ps setup (TNS -44.8 ns), hold +8.8 ps SS, +8.1 ps FF | R25 | open |
-| flat timing across the tiles, every mode | met | setup -110.2 ps (func, SS); hold +0.8 ps (FF); shift hold -106.9 ps at the scan inputs | R26 | open |
-| router violations, tile and top | none | 0 and 0 (the tile's own checker counts 878 markers at abutted SRAMs; sign-off's routing and DRC pass) | R23, R25 | met |
+| core clock at SS, engine top, routed (flow's extraction) | setup and hold met | -69.4 ps setup (TNS -24.2 ns), hold -1.3 ps SS on one scan hop, +2.8 ps FF | R32 | open |
+| core clock, engine top, sign-off slack | setup and hold met | -56.2 ps setup at SS (821 ends); hold -7.0 ps at FF on 423 AXI input ends; shift hold met | R34 | open |
+| flat timing across the tiles, every mode | met | setup -71.2 ps (func and capture, SS); hold -3.4 ps (FF) at the candidate and AXI inputs in every mode; -1.3 ps (SS) on one scan hop | R35 | open |
+| router violations, tile and top | none | tile 0 (its own checker counts 878 markers at abutted SRAMs; sign-off's routing and DRC pass); top 40 markers of the router's own checker, 39 at the keep-out's north-west corner | R23, R32 | open at the top |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R23 | met |
-| max transition, data / clock | 120 / 60 ps | tile: sign-off electrical passes, clock slew 32.6 ps | R23 | met at the tile |
+| max transition, data / clock | 120 / 60 ps | tile: sign-off electrical passes, clock slew 32.6 ps; top: 2,001 pins over at SS, all on the scan enable tree (1.275 ns at its top level) | R23, R34 | met at the tile |
 | static IR drop, tile | 1% | 0.53% (48.9 mW, 30.5 of it SRAMs) | R23 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 324,402 synthesized | R01 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 60.9% placed, 65.9% routed | R05, R23 | over by 2.9 points after repair |
 | tile outline, top aspect, channels | 2:1; about 3:1, at most 12 um | 216.0 x 108.0 um; 3.0:1, 10.4 um | R05, R13 | met |
-| SLVT share of cells | at most 32% | tile 17.1%, top 16.7% | R23, R25 | met |
-| hold cells, share of cell area | under 7% | tile 4.98%, top 7.59% (delay cells alone 3.3%) | R23, R25 | open at the top |
-| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,092) | tile 51, top 1,101 | R23, R25 | met |
+| SLVT share of cells | at most 32% | tile 17.1%, top 19.1% | R23, R32 | met |
+| hold cells, share of cell area | under 7% | tile 4.98%, top 6.15% (delay cells alone 5.68%) | R23, R32 | met |
+| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,092) | tile 51, top 1,780 | R23, R32 | met |
 | throughput, `bench_candidates_per_kcycle` | at least 3.6 | 1.949 | R01 | open: one lane |
 | bench, RTL | every run passes | 11 of 11 runs at each level | R23 | met |
 | coverage, lines and branches | at least 90% | tile 99.0% and 96.7%; engine in R28 | R23 | met at the tile |
 | mutants, tile | 26 of 30, 14 of 20 | 28 and 18 | R23 | met |
 | gate-level simulation, tile | every run from every start | 22 of 22 | R23 | met |
-| equivalence, routed netlists against RTL | proved | tile and top proved | R23, R25 | met |
+| equivalence, routed netlists against RTL | proved | tile and top proved (CI on `6729d5d`) | R23, R32 | met |
 | scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine: R27 | R17 | met at the tile |
 | no control output unknown after reset | none | none | R14 | met |
 | DRC, LVS, tile | clean | DRC 0 beyond the stock classes, LVS passes | R23 | met |
-| top: sign-off | SIGNOFF PASS | 22 passed; slack, electrical, crossings, constrained, power, ir, record fail | R28 | open |
+| top: sign-off | SIGNOFF PASS | whole run R28: 22 passed; since then crossings, constrained, clocks, sdc and exceptions pass (R33), slack and electrical stay open (R34); power, ir and record open | R28, R33, R34 | open |
 
 ## What is closed and what is open
 
@@ -77,9 +77,14 @@ the floorplan, cell-mix and B0 exposure checks; the four-state reset check;
 the tile's scan shift simulation.
 
 Open, each listed in `signoff/pending` or below: the throughput goal, which
-needs two lanes; the top's setup at SS (-93.6 ps) and its hold-cell share;
-the shift-mode hold at the engine's scan inputs in flat timing; the top's
-sign-off items of R28; the B0 ECO.
+needs two lanes; the top's setup at SS (-56.2 ps at sign-off) and hold at FF
+on the AXI inputs (-7.0 ps), which the flow does not see because it picks the
+port budgets' reference register over two corners where sign-off takes
+three; the scan enable tree's unrepeated root net (1.275 ns of slew); 40
+router markers at the keep-out's north-west corner; the top's power and IR
+drop with the workload at the functional pclk; a recorded sign-off row of the
+top; the B0 ECO. The project's router-marker check reads a count message of
+the router's log rather than the router's report file.
 
 ## Using the repository
 
