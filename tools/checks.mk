@@ -78,7 +78,9 @@ $(SCAN_DIR)/tile/result.txt: $(SCAN_DIR)/tile/files.f
 # SCAN_ENGINE_TILE, with a SCAN_ENGINE_DIR of their own.
 # The simulator's optimized levels stall on the engine after about two hundred
 # cycles (fault 799, time stands still), although level 0 finds no ring there, so
-# the run is held at POPPY_OPT=0. The outer limit turns any other stall into a
+# the run is held at POPPY_OPT=0. At that level the 6,580 shift cycles take about
+# an hour and a quarter on four threads (1,000 cycles in ten minutes), so the run
+# stays out of CI and the outer limit of two hours turns any other stall into a
 # failure.
 
 SCAN_ENGINE_DIR := $(SCAN_DIR)/engine
@@ -108,7 +110,7 @@ $(SCAN_ENGINE_DIR)/result.txt: $(SCAN_ENGINE_DIR)/files.f
 	tiles=$$(grep -c "^ *kva_tile " $(SCAN_ENGINE_TOP)); \
 	top_latches=$$(grep -cE "^ *(DLL|DHL)[A-Za-z0-9]*_ASAP7" $(SCAN_ENGINE_TOP)); \
 	tile_latches=$$(grep -cE "^ *(DLL|DHL)[A-Za-z0-9]*_ASAP7" $(SCAN_ENGINE_TILE)); \
-	POPPY_OPT=0 timeout 1800 poppy sim -f $< --top kva_engine_scan_tb --seed 1 -nospecify --threads 4 --build-threads 4 \
+	POPPY_OPT=0 timeout 7200 poppy sim -f $< --top kva_engine_scan_tb --seed 1 -nospecify --threads 4 --build-threads 4 \
 	  +top_flops=$$top_flops +tile_flops=$$tile_flops +tiles=$$tiles \
 	  +latches=$$((top_latches + tiles * tile_latches)) > $(@D)/scan.log 2>&1; \
 	  status=$$?; grep -E "^(SCAN|scan)" $(@D)/scan.log | tail -40; \
