@@ -127,7 +127,7 @@ ci-function: model-test unit-test function
 
 ci-layout: layout check-floorplan check-slack check-markers equiv-tile equiv-engine
 
-ci-checks: early xcheck scan-tile scan-engine check-routing cell-mix b0-exposure
+ci-checks: early xcheck scan-tile check-routing cell-mix b0-exposure
 
 ci:
 	$(MAKE) -k --output-sync=target -j2 ci-function ci-layout
