@@ -95,8 +95,8 @@ covers it. Where the covering run does not exist yet, the row says so.
        unrelated.
      - ``pclk`` is defined in every mode and related to ``clk`` in shift, with
        a lockup latch at each end of the ``pclk`` segment.
-     - Sign-off timing in ``shift`` and ``capture`` at both levels (runs R23,
-       R25); the scan shift simulations of the tile and of the engine.
+     - Sign-off timing in ``shift`` and ``capture`` at both levels (runs R27,
+       R34); the scan shift simulations of the tile and of the engine.
    * - DR-10
      - critical
      - A scan flop stage at SS needs 814 ps for 600 ps of logic.
@@ -176,9 +176,11 @@ covers it. Where the covering run does not exist yet, the row says so.
      - major
      - The top's IR-drop analysis has no current for the tiles, so the 2% check
        could pass while the SRAM load alone is 192 mW.
-     - The top's power analysis gives each tile its signed-off logic power plus
-       24 mW for its SRAMs.
-     - Top-level IR drop in the top's sign-off (run R25).
+     - The top's power analysis gives each tile its own signed-off power,
+       SRAMs included (48.9 mW), since the tile's timing view carries none.
+     - Top-level IR drop in the top's sign-off. Without the tiles' power it
+       read 0.33% on VDD and 0.38% on VSS for 17.9 mW of top logic (run R34);
+       the run with each tile's 48.9 mW is R36.
 
 The M7 layer runs vertically, so only M6 crosses the keep-out east to west.
 With M4 and M6 in the strips beside it, about 2,190 tracks carry about 1,400

@@ -167,3 +167,10 @@ inputs, -106.9 ps in R26, is met.
 Not done in this series: a whole sign-off run of the top (the checks above
 took 60 to 110 minutes each, and the whole run of R28 163), a ``--record``
 run, and the repeat of the scan enable root net.
+
+R34 went on to power and IR drop. With the workload's pclk at 10 ns the power
+check passed on the top's own 17.9 mW, and IR drop read 0.33% on VDD and 0.38%
+on VSS. Its note says that each tile counted only with what its Liberty view
+states, which is nothing, so the design-review fault SR-6 was still open in
+the run. The configuration now gives each tile its own signed-off 48.9 mW
+(run R27), and ``--only power,ir`` was started again as run R36.

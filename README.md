@@ -21,9 +21,12 @@ drawn by `make top-route-image`).
 GDS. The tile is signed off (SIGNOFF PASS, run R27). The top misses the core
 clock by 69.4 ps at the slow corner in the flow's own extracted timing (run
 R32); its last whole sign-off run (R28) and the partial runs since (R33, R34)
-leave slack, electrical, power, ir and record open, each listed in
-`signoff/pending`. A clean clone of `6729d5d` ran `.ci/run` with the result
-given under CI below. RTL freeze is declared below.
+leave slack, electrical and record open, each listed in
+`signoff/pending`. A clean clone of `6729d5d` ran `.ci/run` in 73 minutes
+and reproduced run R32 to the tenth of a picosecond. Every stage passed but the
+engine's scan shift simulation, which its 30-minute limit stopped at 3,000 of
+6,580 cycles; that simulation now runs in `make signoff` with two hours, and CI
+without it has not been run again. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -41,6 +44,7 @@ run. Figures that rest on the SRAM's typical-only view are estimates.
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R23 | met |
 | max transition, data / clock | 120 / 60 ps | tile: sign-off electrical passes, clock slew 32.6 ps; top: 2,001 pins over at SS, all on the scan enable tree (1.275 ns at its top level) | R23, R34 | met at the tile |
 | static IR drop, tile | 1% | 0.53% (48.9 mW, 30.5 of it SRAMs) | R23 | met, estimate |
+| static IR drop, top | 2% | 0.33% VDD, 0.38% VSS for the top's own 17.9 mW, without the tiles' current; with each tile's 48.9 mW: R36 | R34, R36 | open, estimate |
 | cells, eight tiles and top | about 320,000 | 324,402 synthesized | R01 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 60.9% placed, 65.9% routed | R05, R23 | over by 2.9 points after repair |
@@ -54,10 +58,10 @@ run. Figures that rest on the SRAM's typical-only view are estimates.
 | mutants, tile | 26 of 30, 14 of 20 | 28 and 18 | R23 | met |
 | gate-level simulation, tile | every run from every start | 22 of 22 | R23 | met |
 | equivalence, routed netlists against RTL | proved | tile and top proved (CI on `6729d5d`) | R23, R32 | met |
-| scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine: R27 | R17 | met at the tile |
+| scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine: no completed run (3,000 of 6,580 shift cycles in CI's former 30 minutes on `6729d5d`) | R17 | met at the tile |
 | no control output unknown after reset | none | none | R14 | met |
 | DRC, LVS, tile | clean | DRC 0 beyond the stock classes, LVS passes | R23 | met |
-| top: sign-off | SIGNOFF PASS | whole run R28: 22 passed; since then crossings, constrained, clocks, sdc and exceptions pass (R33), slack and electrical stay open (R34); power, ir and record open | R28, R33, R34 | open |
+| top: sign-off | SIGNOFF PASS | whole run R28: 22 passed; since then crossings, constrained, clocks, sdc and exceptions pass (R33), power and ir pass without the tiles' power and slack and electrical stay open (R34); record open | R28, R33, R34 | open |
 
 ## What is closed and what is open
 
@@ -74,16 +78,16 @@ mutants and coverage; synthesis of both levels; floorplan, power grid, scan,
 placement, clock tree, routing and GDS of both levels; the tile's routed
 views; the tile's sign-off checks; equivalence of both levels' last netlists;
 the floorplan, cell-mix and B0 exposure checks; the four-state reset check;
-the tile's scan shift simulation.
+the tile's scan shift simulation; the top's crossings, constraints, clocks,
+exceptions and port buffers at sign-off.
 
 Open, each listed in `signoff/pending` or below: the throughput goal, which
 needs two lanes; the top's setup at SS (-56.2 ps at sign-off) and hold at FF
 on the AXI inputs (-7.0 ps), which the flow does not see because it picks the
 port budgets' reference register over two corners where sign-off takes
 three; the scan enable tree's unrepeated root net (1.275 ns of slew); 40
-router markers at the keep-out's north-west corner; the top's power and IR
-drop with the workload at the functional pclk; a recorded sign-off row of the
-top; the B0 ECO. The project's router-marker check reads a count message of
+router markers at the keep-out's north-west corner; the top's IR drop with
+each tile's power (run R36); a recorded sign-off row of the top; the B0 ECO. The project's router-marker check reads a count message of
 the router's log rather than the router's report file.
 
 ## Using the repository
@@ -102,7 +106,7 @@ coverage and mutants checks at both levels, both levels from RTL to GDS
 through detailed routing, the floorplan checks, the slack and router-marker
 gates of both routed levels, the equivalence of both levels' last netlists
 with their RTL, early sign-off on both placed layouts, the four-state reset
-check, the scan shift simulations, sign-off's routing checks on the tile and
+check, the tile's scan shift simulation, sign-off's routing checks on the tile and
 the cell-mix and B0 exposure checks. It fails on any miss that
 `signoff/pending` does not list.
 
