@@ -180,7 +180,7 @@ covers it. Where the covering run does not exist yet, the row says so.
        SRAMs included (48.9 mW), since the tile's timing view carries none.
      - Top-level IR drop in the top's sign-off. Without the tiles' power it
        read 0.33% on VDD and 0.38% on VSS for 17.9 mW of top logic (run R34);
-       the run with each tile's 48.9 mW is R36.
+       the run with each tile's 48.9 mW (R36) has not finished.
 
 The M7 layer runs vertically, so only M6 crosses the keep-out east to west.
 With M4 and M6 in the strips beside it, about 2,190 tracks carry about 1,400

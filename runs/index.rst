@@ -382,3 +382,13 @@ view is an estimate.
      - 
      - 
      - ``r16-top-closure-3.rst``
+   * - R36
+     - engine
+     - sign-off power and IR drop with the tiles' power, not finished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,095
+     - ``r16-top-closure-3.rst``

@@ -173,4 +173,5 @@ check passed on the top's own 17.9 mW, and IR drop read 0.33% on VDD and 0.38%
 on VSS. Its note says that each tile counted only with what its Liberty view
 states, which is nothing, so the design-review fault SR-6 was still open in
 the run. The configuration now gives each tile its own signed-off 48.9 mW
-(run R27), and ``--only power,ir`` was started again as run R36.
+(run R27), and ``--only power,ir`` was started again as run R36, which had not
+finished when these records were written.

@@ -44,7 +44,7 @@ run. Figures that rest on the SRAM's typical-only view are estimates.
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R23 | met |
 | max transition, data / clock | 120 / 60 ps | tile: sign-off electrical passes, clock slew 32.6 ps; top: 2,001 pins over at SS, all on the scan enable tree (1.275 ns at its top level) | R23, R34 | met at the tile |
 | static IR drop, tile | 1% | 0.53% (48.9 mW, 30.5 of it SRAMs) | R23 | met, estimate |
-| static IR drop, top | 2% | 0.33% VDD, 0.38% VSS for the top's own 17.9 mW, without the tiles' current; with each tile's 48.9 mW: R36 | R34, R36 | open, estimate |
+| static IR drop, top | 2% | 0.33% VDD, 0.38% VSS for the top's own 17.9 mW, without the tiles' current; the run with each tile's 48.9 mW (R36) had not finished when this landed | R34 | open, estimate |
 | cells, eight tiles and top | about 320,000 | 324,402 synthesized | R01 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 60.9% placed, 65.9% routed | R05, R23 | over by 2.9 points after repair |
@@ -87,7 +87,7 @@ on the AXI inputs (-7.0 ps), which the flow does not see because it picks the
 port budgets' reference register over two corners where sign-off takes
 three; the scan enable tree's unrepeated root net (1.275 ns of slew); 40
 router markers at the keep-out's north-west corner; the top's IR drop with
-each tile's power (run R36); a recorded sign-off row of the top; the B0 ECO. The project's router-marker check reads a count message of
+each tile's power (run R36, not finished); a recorded sign-off row of the top; the B0 ECO. The project's router-marker check reads a count message of
 the router's log rather than the router's report file.
 
 ## Using the repository
