@@ -137,10 +137,16 @@ while {[llength $loads] > $scan_enable_fanout} {
 detailed_placement
 
 # Repair the tree's slew with the enable switching. Case analysis holds it constant in
-# the functional constraints, and repair leaves a constant net alone.
-estimate_parasitics -placement
+# the functional constraints, and both repair and the wire estimate leave a constant net
+# alone, so the case is lifted before the estimate. Estimated with it in place, the
+# enable's root net carried no wire, and once routed it reached the tree with 1.3 ns of
+# slew (run R34). Hold cells stay out, since the recovery stage counts them as hold
+# repair.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set_dont_use [get_lib_cells */HB*]
 repair_design
+unset_dont_use [get_lib_cells */HB*]
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold the scan enable network, from the port through its buffers and inverters, since

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] load.tcl]
 set_thread_count $::env(ROUTE_THREADS)
 
-# Read the recovered top at both corners, without constraints while it is routed.
+# Read the edited top at both corners, without constraints while it is routed.
 # Routed again in the recovery's own session, the edits ended with 2,236 violations
 # on M1 after each call; in a session of its own one call left 40 (run R32).
 define_corners slow fast
@@ -13,7 +13,7 @@ foreach lib [concat $slow_libs [list $tile_lib]] {
 foreach lib [concat $fast_libs [list $tile_fast_lib]] {
   read_liberty -corner fast $lib
 }
-read_db $results/6_1_recover.odb
+read_db $results/6_2_eco.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -26,11 +26,11 @@ proc route_violations {report} {
   return $count
 }
 
-# Route on the wires while the count falls
+# Route the nets that the ECO took up, then route on the wires while the count falls
 file mkdir $results/reports
 set left [route_violations $results/reports/finish_drc.rpt]
-for {set round 1} {$left > 0 && $round <= $finish_rounds} {incr round} {
-  puts "finish: $left violations, routing again (round $round)"
+for {set round 1} {$round == 1 || ($left > 0 && $round <= $finish_rounds)} {incr round} {
+  puts "finish: $left violations, routing (round $round)"
   detailed_route -output_drc $results/reports/finish_route_drc.rpt -verbose 1
   set before $left
   set left [route_violations $results/reports/finish_drc.rpt]
@@ -52,22 +52,3 @@ write_verilog $results/final.v
 
 # Count what the router's checker still finds
 drt::check_drc -output_file $results/reports/final_drc.rpt
-
-# Extract, then read the constraints with the tree built and the parasitics again
-extract_for_timing $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
-set ::clock_tree_built 1
-read_sdc $top_sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/final.spef
-}
-
-# Report
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-report_checks -path_delay max -scenes slow -digits 1
-report_checks -path_delay min -scenes fast -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 40
-report_stage_figures final
-report_clock_figures final
-puts "finish: [narrow_hold_ends] ends under the hold margin of $hold_margin ps after extraction"

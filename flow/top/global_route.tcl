@@ -7,6 +7,61 @@ load_stage_corners 4_3_shift_hold
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Hang each scan enable load that has moved away from its leaf buffer on the nearest
+# leaf. The tree was cut by location at placement, and the clock tree's repair moves
+# clock gates: one gate stood 430 um from its leaf, with 557 ps of slew at its enable
+# pin once routed (run R38).
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_0_* [$inst getName]]} {
+    lappend leaves $inst [centre $inst]
+  }
+}
+set reach [expr {round(2 * $scan_enable_span * $dbu)}]
+set rehung 0
+foreach {leaf leaf_centre} $leaves {
+  lassign $leaf_centre leaf_x leaf_y
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} {
+      continue
+    }
+    set nearest $leaf
+    set nearest_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    foreach {other other_centre} $leaves {
+      lassign $other_centre other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne $leaf} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      set from_net [[$leaf findITerm Y] getNet]
+      set to_net [[$nearest findITerm Y] getNet]
+      $load setDoNotTouch 0
+      $from_net setDoNotTouch 0
+      $to_net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $to_net
+      $load setDoNotTouch $held
+      $from_net setDoNotTouch 1
+      $to_net setDoNotTouch 1
+      incr rehung
+    }
+  }
+}
+puts "global route: $rehung scan enable loads hung on a nearer leaf"
+
 # Clear a ring round the keep-out of cells. The gcells on its edge are part blocked, and
 # with the spine registers up against it they overflowed at its corners.
 set keepout [[lindex [$block getObstructions] 0] getBBox]
