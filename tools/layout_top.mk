@@ -88,7 +88,7 @@ $(TOP_RESULTS)/4_2_repair.odb: flow/top/cts_repair.tcl $(TOP_RESULTS)/4_1_cts.od
 $(TOP_RESULTS)/4_3_shift_hold.odb: flow/top/shift_hold.tcl $(TOP_RESULTS)/4_2_repair.odb $(TOP_SHIFT_SDC) $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/shift_hold.tcl,4_3_shift_hold)
 
-top-route: $(TOP_RESULTS)/final.odb
+top-route: $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/reports/final_report.done
 
 $(TOP_RESULTS)/5_1_global_route.odb: flow/top/global_route.tcl $(TOP_RESULTS)/4_3_shift_hold.odb $(TILE_LIB) $(TILE_FAST_LIB)
 	$(call top_stage,flow/top/global_route.tcl,5_1_global_route)
@@ -96,7 +96,19 @@ $(TOP_RESULTS)/5_1_global_route.odb: flow/top/global_route.tcl $(TOP_RESULTS)/4_
 $(TOP_RESULTS)/5_2_route.odb: flow/top/route.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/5_1_global_route.odb
 	$(call top_stage,flow/top/route.tcl,5_2_route)
 
-$(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/5_2_route.odb
+# Extract a routed DEF with OpenROAD's extractor, as sign-off does: $(1) stage
+define top_extract
+	@mkdir -p $(TOP_RESULTS)/logs
+	@echo "top: extract $(1)"
+	$(TOP_ENV) EXTRACT_DEF=$(abspath $(TOP_RESULTS)/$(1).def) EXTRACT_SPEF=$(abspath $(TOP_RESULTS)/$(1).spef) \
+	  $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/top/extract.tcl \
+	  > $(TOP_RESULTS)/logs/$(1)_extract.log 2>&1 || { tail -20 $(TOP_RESULTS)/logs/$(1)_extract.log; exit 1; }
+endef
+
+$(TOP_RESULTS)/5_2_route.spef: flow/top/extract.tcl $(TOP_RESULTS)/5_2_route.odb
+	$(call top_extract,5_2_route)
+
+$(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/5_2_route.spef
 	$(call top_stage,flow/top/route_report.tcl,route_report)
 
 # Take back the setup that hold cells sized on placement clocks took from the routed
@@ -104,9 +116,23 @@ $(TOP_RESULTS)/reports/route_report.done: flow/top/route_report.tcl $(LAYOUT_HOO
 $(TOP_RESULTS)/6_1_recover.odb: flow/top/recover.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/reports/route_report.done
 	$(call top_stage,flow/top/recover.tcl,6_1_recover)
 
-# Route the recovered top clean in a session of its own, fill, and write the final views
-$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_1_recover.odb
-	$(call top_stage,flow/top/finish.tcl,6_2_finish)
+# Repair the last setup and hold misses on the recovered top, timed on extracted routes
+$(TOP_RESULTS)/6_1_recover.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_1_recover.odb
+	$(call top_extract,6_1_recover)
+
+$(TOP_RESULTS)/6_2_eco.odb: flow/top/eco.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_1_recover.spef
+	$(call top_stage,flow/top/eco.tcl,6_2_eco)
+
+# Route the edited top clean in a session of its own, fill, and write the final views
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_2_eco.odb
+	$(call top_stage,flow/top/finish.tcl,6_3_finish)
+
+$(TOP_RESULTS)/final.spef: flow/top/extract.tcl $(TOP_RESULTS)/final.odb
+	$(call top_extract,final)
+
+# Final timing on the extracted routes
+$(TOP_RESULTS)/reports/final_report.done: flow/top/final_report.tcl $(TOP_COMMON) $(TOP_RESULTS)/final.spef
+	$(call top_stage,flow/top/final_report.tcl,6_4_report)
 
 # Merge the cells' and the tile's layouts into the routed DEF
 top-gds: $(TOP_RESULTS)/final.gds
