@@ -392,3 +392,53 @@ view is an estimate.
      - 
      - 15,095
      - ``r16-top-closure-3.rst``
+   * - R37
+     - engine
+     - scan shift simulation on R32, SCAN PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,095
+     - ``r17-top-closure-4.rst``
+   * - R38
+     - engine
+     - routed, enable tree on real estimates, sign-off's extraction, first ECO
+     - -97.8
+     - -17.4
+     - +7.8 (FF)
+     - 0
+     - 173
+     - 15,529
+     - ``r17-top-closure-4.rst``
+   * - R39
+     - engine
+     - ECO without shrinking or moving cells, on R38
+     - -83.9
+     - -10.2
+     - +4.1 (FF)
+     - 0
+     - 203
+     - 15,706
+     - ``r17-top-closure-4.rst``
+   * - R40
+     - engine
+     - channel beside the keep-out, stopped at global route
+     - 
+     - 
+     - 
+     - 2 edges
+     - 
+     - 
+     - ``r17-top-closure-4.rst``
+   * - R41
+     - engine
+     - routed, recovered, ECO, finished
+     - -47.3
+     - -28.5
+     - +5.6 (FF)
+     - 0
+     - 486
+     - 15,188
+     - ``r17-top-closure-4.rst``
