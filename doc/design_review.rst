@@ -178,9 +178,9 @@ covers it. Where the covering run does not exist yet, the row says so.
        could pass while the SRAM load alone is 192 mW.
      - The top's power analysis gives each tile its own signed-off power,
        SRAMs included (48.9 mW), since the tile's timing view carries none.
-     - Top-level IR drop in the top's sign-off. Without the tiles' power it
-       read 0.33% on VDD and 0.38% on VSS for 17.9 mW of top logic (run R34);
-       the run with each tile's 48.9 mW (R36) has not finished.
+     - Top-level IR drop in the top's sign-off. With each tile's 48.9 mW
+       (409 mW in all) it reads 1.74% on VDD and 1.40% on VSS (run R42),
+       against 0.33% and 0.38% for the top's own 17.9 mW alone (run R34).
 
 The M7 layer runs vertically, so only M6 crosses the keep-out east to west.
 With M4 and M6 in the strips beside it, about 2,190 tracks carry about 1,400

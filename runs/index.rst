@@ -442,3 +442,33 @@ view is an estimate.
      - 486
      - 15,188
      - ``r17-top-closure-4.rst``
+   * - R42
+     - engine
+     - sign-off checks on R41, open
+     - -46.8
+     - -26.3
+     - met
+     - 
+     - 
+     - 15,188
+     - ``r17-top-closure-4.rst``
+   * - R43
+     - engine
+     - flat timing on R41
+     - -42.3
+     - -13.2
+     - -14.6 (FF)
+     - 
+     - 
+     - 
+     - ``r17-top-closure-4.rst``
+   * - R44
+     - engine
+     - scan shift simulation on R41, SCAN PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,188
+     - ``r17-top-closure-4.rst``

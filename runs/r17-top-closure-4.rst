@@ -21,7 +21,7 @@ Every chain of the engine runs through its own flops at the top and then
 through chain ``k`` of each tile in spine order, and every header word arrives
 at the expected flop count. The same bench on a copy of the top netlist in
 which the scan input of ``reset_column[0]`` (the first flop of a top chain) is
-tied low was run as its bad-input check; its result is in R42.
+tied low was run as its bad-input check; its result is in R44.
 
 R38: sign-off's extraction, the scan enable estimate and a first ECO
 --------------------------------------------------------------------
@@ -161,3 +161,64 @@ The router leaves 486 markers, 472 of them at the keep-out's north-west corner
 (x 280 to 300 um, y 180 to 220 um): 93 after routing, 7,516 after the
 recovery's reroute in its own session, and 486 after the finishing stage,
 whose second call did not lower the count.
+
+R42: sign-off checks on R41
+---------------------------
+
+``signoff run signoff/kva_engine.toml --only slack,electrical,power,ir,routing
+-j 4`` on R41, beside the layout runs and CI, 65 minutes to the timing checks::
+
+    PASS  power        4 of 4 items passed
+    OPEN  electrical   18 of 28 items passed
+            fail slew/func/SS: 320 pins over; worst load_slew64327/A 0.2957 ns,
+                 u_fetch_spine.g_fetch_tap[5].u_branch.u_gate.u_icg/SE 0.2442 ns (at most 0.12)
+            fail slew/func/TT: 26 pins over
+            fail slew/func/FF: 7 pins over
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: apb_penable, apb_psel
+    OPEN  slack        52 of 54 items passed
+            fail setup/func/SS: -0.04676 ns, axi_rdata[135] to u_axi_reader.beat_data[135];
+                 1092 of 45252 endpoints miss, by 26.3 ns in all
+
+The flow's final report read -47.3 ps on the same end. Hold is met in every
+mode at every corner, the AXI inputs' -7.0 ps at FF of R34 included. The slew
+misses fell from 2,001 to 320 at SS; 274 of them are scan enable pins of
+flops and clock gates on the leaves of the enable's tree, and the worst is a
+slew buffer (``load_slew64327``, 296 ps). The leaves were repaired on their
+placement estimate, and their routed wires came out slower. ``apb_psel`` and ``apb_penable`` have had
+no port buffer since placement, whose port buffering leaves them out; in R32
+hold cells stood at those ports and passed the check, and with hold met
+without them here the gap shows. Both need a change in placement: an explicit
+buffer on those two ports, and a slew margin for the enable's leaves.
+
+Power passed with each tile's 48.9 mW (409 mW in all), and IR drop passed at
+1.74% on VDD (12.2 mV of 0.7 V) and 1.40% on VSS, so the SR-6 fault is covered
+by this run. Both figures rest on the tiles' signed-off power and are
+estimates. The routing check, the last of the run, had not reported when these
+records were written.
+
+CI from a clean clone of ``175afc7`` (``.ci/run``, 74 minutes beside this
+run) passed both stages and reproduced R41's final report line for line.
+
+R43: flat timing of R41
+-----------------------
+
+``make flat-timing`` with both levels' extraction: setup -42.3 ps at SS in
+func and capture (TNS 13.2 ns), the worst on the result gather's chain from
+column 1 to column 0; hold -14.6 ps at FF on the AXI read data inputs in every
+mode, whose port budgets count here from a mean clock arrival that takes in the
+tiles' registers; shift at SS met (+5.0 ps). The tile's own parasitics still
+come from the router's extraction.
+
+R44: scan shift simulation of R41, and the bench's bad input
+------------------------------------------------------------
+
+``make scan-engine`` on R41's netlists: SCAN PASS, 16 chains, 89,048 flops and
+2 lockup latches, every chain through 1,261 to 1,269 top flops and then 537 or
+538 in each tile. The bad-input run of R37 (the scan input of
+``reset_column[0]`` tied low in a copy of R32's top netlist) failed as it
+should::
+
+    SCAN FAIL chain 5: its header never reached scan_out, tile 0 scan_in, ...
+    SCAN FAIL the chains hold 19027 top flops, the top netlist 20296
+    SCAN FAIL the chains hold 83483 flops, the netlists 89048
+    ERROR: tests/scan/kva_engine_scan_tb.sv:310: SCAN FAIL: 11 problems

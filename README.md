@@ -14,54 +14,56 @@ scales by 1/n and accumulates the weighted values in 40-bit fixed point.
 
 The routed engine, 977.6 x 325.9 um: the interface region on the west edge,
 the eight tiles in four columns (lower row R0, upper row mirrored), the spine
-between them with the monitor keep-out at a third of the width (run R32,
+between them with the monitor keep-out at a third of the width (run R41,
 drawn by `make top-route-image`).
 
 **Status: not signed off.** Both levels are routed at full size and have a
 GDS. The tile is signed off (SIGNOFF PASS, run R27). The top misses the core
-clock by 69.4 ps at the slow corner in the flow's own extracted timing (run
-R32); its last whole sign-off run (R28) and the partial runs since (R33, R34)
-leave slack, electrical and record open, each listed in
-`signoff/pending`. A clean clone of `6729d5d` ran `.ci/run` in 73 minutes
-and reproduced run R32 to the tenth of a picosecond. Every stage passed but the
-engine's scan shift simulation, which its 30-minute limit stopped at 3,000 of
-6,580 cycles; that simulation now runs in `make signoff` with two hours, and CI
-without it has not been run again. RTL freeze is declared below.
+clock by 46.8 ps at the slow corner at sign-off (run R42), on the AXI read data
+inputs, and meets hold in every mode and at every corner; its electrical
+check, the router's markers at the keep-out's north-west corner, the hold-cell
+share and a recorded sign-off row stay open, each listed in
+`signoff/pending`. The flow now times the routed top on the same extraction as
+sign-off, and its figures agree with sign-off's to half a picosecond (-47.3
+against -46.8 ps). The engine's scan shift simulation passes through all 16
+chains and 89,048 flops (runs R37 and R44). RTL freeze is declared below.
+A clean clone of `175afc7` ran `.ci/run` in 74 minutes beside the sign-off
+run and reproduced run R41 to the tenth of a picosecond.
 
 ## Targets and results
 
-Figures come from the flow and RTL as committed in `6729d5d` (tile figures from R23 and R27 on the same tile sources); the run names
+Figures of the top come from the flow and RTL as committed in `6266990` (tile figures from R23 and R27 on the same tile sources); the run names
 refer to [runs/index.rst](runs/index.rst), where each record says what was
 run. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +16.3 ps setup (SS), +10.2 ps hold (FF) | R23 | met |
-| core clock at SS, engine top, routed (flow's extraction) | setup and hold met | -69.4 ps setup (TNS -24.2 ns), hold -1.3 ps SS on one scan hop, +2.8 ps FF | R32 | open |
-| core clock, engine top, sign-off slack | setup and hold met | -56.2 ps setup at SS (821 ends); hold -7.0 ps at FF on 423 AXI input ends; shift hold met | R34 | open |
-| flat timing across the tiles, every mode | met | setup -71.2 ps (func and capture, SS); hold -3.4 ps (FF) at the candidate and AXI inputs in every mode; -1.3 ps (SS) on one scan hop | R35 | open |
-| router violations, tile and top | none | tile 0 (its own checker counts 878 markers at abutted SRAMs; sign-off's routing and DRC pass); top 40 markers of the router's own checker, 39 at the keep-out's north-west corner | R23, R32 | open at the top |
+| core clock at SS, engine top, routed (flow's timing on sign-off's extraction) | setup and hold met | -47.3 ps setup (TNS -28.5 ns); hold +16.6 ps SS, +5.6 ps FF | R41 | open |
+| core clock, engine top, sign-off slack | setup and hold met | -46.8 ps setup at SS in func and capture (1,092 ends, TNS 26.3 ns, the worst on the AXI read data inputs); hold met in every mode at every corner | R42 | open |
+| flat timing across the tiles, every mode | met | setup -42.3 ps (func and capture, SS, TNS 13.2 ns); hold -14.6 ps (FF) at the AXI inputs in every mode, whose budgets count here from a mean that takes in the tiles' registers; shift at SS met | R43 | open |
+| router violations, tile and top | none | tile 0 (its own checker counts 878 markers at abutted SRAMs; sign-off's routing and DRC pass); top 486 markers of the router's own checker, 472 at the keep-out's north-west corner (R32 had 40) | R23, R41 | open at the top |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R23 | met |
-| max transition, data / clock | 120 / 60 ps | tile: sign-off electrical passes, clock slew 32.6 ps; top: 2,001 pins over at SS, all on the scan enable tree (1.275 ns at its top level) | R23, R34 | met at the tile |
+| max transition, data / clock | 120 / 60 ps | tile: sign-off electrical passes, clock slew 32.6 ps; top: 320 pins over at SS (26 at TT, 7 at FF), nearly all on the scan enable network's leaves, worst 296 ps (R34: 2,001, worst 1.275 ns) | R23, R42 | met at the tile |
 | static IR drop, tile | 1% | 0.53% (48.9 mW, 30.5 of it SRAMs) | R23 | met, estimate |
-| static IR drop, top | 2% | 0.33% VDD, 0.38% VSS for the top's own 17.9 mW, without the tiles' current; the run with each tile's 48.9 mW (R36) had not finished when this landed | R34 | open, estimate |
+| static IR drop, top | 2% | 1.74% VDD, 1.40% VSS at 409 mW, each tile with its own 48.9 mW | R42 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 324,402 synthesized | R01 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 60.9% placed, 65.9% routed | R05, R23 | over by 2.9 points after repair |
 | tile outline, top aspect, channels | 2:1; about 3:1, at most 12 um | 216.0 x 108.0 um; 3.0:1, 10.4 um | R05, R13 | met |
-| SLVT share of cells | at most 32% | tile 17.1%, top 19.1% | R23, R32 | met |
-| hold cells, share of cell area | under 7% | tile 4.98%, top 6.15% (delay cells alone 5.68%) | R23, R32 | met |
-| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,092) | tile 51, top 1,780 | R23, R32 | met |
+| SLVT share of cells | at most 32% | tile 17.1%, top 15.1% | R23, R41 | met |
+| hold cells, share of cell area | under 7% | tile 4.98%, top 7.85% (delay cells alone 4.06%; R32 had 6.15%) | R23, R41 | open at the top |
+| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,092) | tile 51, top 1,592 | R23, R41 | met |
 | throughput, `bench_candidates_per_kcycle` | at least 3.6 | 1.949 | R01 | open: one lane |
 | bench, RTL | every run passes | 11 of 11 runs at each level | R23 | met |
 | coverage, lines and branches | at least 90% | tile 99.0% and 96.7%; engine in R28 | R23 | met at the tile |
 | mutants, tile | 26 of 30, 14 of 20 | 28 and 18 | R23 | met |
 | gate-level simulation, tile | every run from every start | 22 of 22 | R23 | met |
-| equivalence, routed netlists against RTL | proved | tile and top proved (CI on `6729d5d`) | R23, R32 | met |
-| scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine: no completed run (3,000 of 6,580 shift cycles in CI's former 30 minutes on `6729d5d`) | R17 | met at the tile |
+| equivalence, routed netlists against RTL | proved | tile and top proved (CI from a clean clone of `175afc7`) | R23, R41 | met |
+| scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine: 16 chains through the top and all eight tiles, 89,048 flops and 2 lockup latches | R17, R37, R44 | met |
 | no control output unknown after reset | none | none | R14 | met |
 | DRC, LVS, tile | clean | DRC 0 beyond the stock classes, LVS passes | R23 | met |
-| top: sign-off | SIGNOFF PASS | whole run R28: 22 passed; since then crossings, constrained, clocks, sdc and exceptions pass (R33), power and ir pass without the tiles' power and slack and electrical stay open (R34); record open | R28, R33, R34 | open |
+| top: sign-off | SIGNOFF PASS | whole run R28: 22 passed; since then crossings, constrained, clocks, sdc and exceptions pass (R33); on R41 power and ir pass with the tiles' power, slack and electrical stay open (R42); record open | R28, R33, R42 | open |
 
 ## What is closed and what is open
 
@@ -77,18 +79,24 @@ freeze; the self-checking bench (eleven runs, every result bit-exact), its
 mutants and coverage; synthesis of both levels; floorplan, power grid, scan,
 placement, clock tree, routing and GDS of both levels; the tile's routed
 views; the tile's sign-off checks; equivalence of both levels' last netlists;
-the floorplan, cell-mix and B0 exposure checks; the four-state reset check;
-the tile's scan shift simulation; the top's crossings, constraints, clocks,
-exceptions and port buffers at sign-off.
+the floorplan, SLVT and B0 exposure checks; the four-state reset check; the
+scan shift simulations of the tile and of the engine; the top's crossings,
+constraints, clocks and exceptions at sign-off (R33), its hold in every mode
+and corner and its power at sign-off (R42).
 
 Open, each listed in `signoff/pending` or below: the throughput goal, which
-needs two lanes; the top's setup at SS (-56.2 ps at sign-off) and hold at FF
-on the AXI inputs (-7.0 ps), which the flow does not see because it picks the
-port budgets' reference register over two corners where sign-off takes
-three; the scan enable tree's unrepeated root net (1.275 ns of slew); 40
-router markers at the keep-out's north-west corner; the top's IR drop with
-each tile's power (run R36, not finished); a recorded sign-off row of the top; the B0 ECO. The project's router-marker check reads a count message of
-the router's log rather than the router's report file.
+needs two lanes; the top's setup at SS (-46.8 ps at sign-off), whose worst ends
+are the AXI read data inputs: the interface registers clock before the port
+budgets' reference register at SS and after it at FF, so the hold cells that
+FF needs take the setup window at SS (run R41); 320 pins over the slew limit,
+nearly all on the scan enable network's leaves; `apb_psel` and `apb_penable`,
+which placement leaves without a port buffer; 486 router markers at the
+keep-out's north-west corner, where the west through-bus stage turns its wires
+round the keep-out; the hold-cell share of the top (7.85%), which the setup
+repair behind the tree raised by sizing hold cells up to buffers; a recorded
+sign-off row of the top; the routing check of R42, which had not reported when
+this landed; the B0 ECO. The project's router-marker check reads a
+count message of the router's log rather than the router's report file.
 
 ## Using the repository
 
