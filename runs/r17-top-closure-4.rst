@@ -193,8 +193,17 @@ buffer on those two ports, and a slew margin for the enable's leaves.
 Power passed with each tile's 48.9 mW (409 mW in all), and IR drop passed at
 1.74% on VDD (12.2 mV of 0.7 V) and 1.40% on VSS, so the SR-6 fault is covered
 by this run. Both figures rest on the tiles' signed-off power and are
-estimates. The routing check, the last of the run, had not reported when these
-records were written.
+estimates. The routing check, the last of the run, failed::
+
+    FAIL  routing      4 of 37 items passed
+            rules: 579 markers, 565 of them at x 270 to 300 um, y 180 to 220 um
+            fail shorts: 109 shorts, net23656 to net87752 on M2 at 286.619 210.375 um, ...
+            pass opens: 0 of 106788 signal nets open
+
+Every short and all but 14 markers stand at the keep-out's north-west corner,
+which the router's own count of 486 had shown. The verdict of the run::
+
+    SIGNOFF FAIL kva_engine (not signed off): 2 passed; failed: routing; open: slack, electrical
 
 CI from a clean clone of ``175afc7`` (``.ci/run``, 74 minutes beside this
 run) passed both stages and reproduced R41's final report line for line.

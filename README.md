@@ -21,7 +21,7 @@ drawn by `make top-route-image`).
 GDS. The tile is signed off (SIGNOFF PASS, run R27). The top misses the core
 clock by 46.8 ps at the slow corner at sign-off (run R42), on the AXI read data
 inputs, and meets hold in every mode and at every corner; its electrical
-check, the router's markers at the keep-out's north-west corner, the hold-cell
+and routing checks, the router's markers at the keep-out's north-west corner, the hold-cell
 share and a recorded sign-off row stay open, each listed in
 `signoff/pending`. The flow now times the routed top on the same extraction as
 sign-off, and its figures agree with sign-off's to half a picosecond (-47.3
@@ -42,7 +42,7 @@ run. Figures that rest on the SRAM's typical-only view are estimates.
 | core clock at SS, engine top, routed (flow's timing on sign-off's extraction) | setup and hold met | -47.3 ps setup (TNS -28.5 ns); hold +16.6 ps SS, +5.6 ps FF | R41 | open |
 | core clock, engine top, sign-off slack | setup and hold met | -46.8 ps setup at SS in func and capture (1,092 ends, TNS 26.3 ns, the worst on the AXI read data inputs); hold met in every mode at every corner | R42 | open |
 | flat timing across the tiles, every mode | met | setup -42.3 ps (func and capture, SS, TNS 13.2 ns); hold -14.6 ps (FF) at the AXI inputs in every mode, whose budgets count here from a mean that takes in the tiles' registers; shift at SS met | R43 | open |
-| router violations, tile and top | none | tile 0 (its own checker counts 878 markers at abutted SRAMs; sign-off's routing and DRC pass); top 486 markers of the router's own checker, 472 at the keep-out's north-west corner (R32 had 40) | R23, R41 | open at the top |
+| router violations, tile and top | none | tile 0 (its own checker counts 878 markers at abutted SRAMs; sign-off's routing and DRC pass); top 486 markers of the router's own checker, 472 at the keep-out's north-west corner (R32 had 40); sign-off's routing check 579 markers and 109 shorts, nearly all at that corner | R23, R41, R42 | open at the top |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R23 | met |
 | max transition, data / clock | 120 / 60 ps | tile: sign-off electrical passes, clock slew 32.6 ps; top: 320 pins over at SS (26 at TT, 7 at FF), nearly all on the scan enable network's leaves, worst 296 ps (R34: 2,001, worst 1.275 ns) | R23, R42 | met at the tile |
 | static IR drop, tile | 1% | 0.53% (48.9 mW, 30.5 of it SRAMs) | R23 | met, estimate |
@@ -94,8 +94,8 @@ which placement leaves without a port buffer; 486 router markers at the
 keep-out's north-west corner, where the west through-bus stage turns its wires
 round the keep-out; the hold-cell share of the top (7.85%), which the setup
 repair behind the tree raised by sizing hold cells up to buffers; a recorded
-sign-off row of the top; the routing check of R42, which had not reported when
-this landed; the B0 ECO. The project's router-marker check reads a
+sign-off row of the top; sign-off's routing check, which finds 579 markers and
+109 shorts at the same corner (R42); the B0 ECO. The project's router-marker check reads a
 count message of the router's log rather than the router's report file.
 
 ## Using the repository
