@@ -72,7 +72,13 @@ modes = ["func", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Sustained throughput at the planned two lanes
+# Sustained throughput at one lane: one candidate per n + 1 = 513 cycles
 [[goal]]
 figure = "bench_candidates_per_kcycle"
-min = 3.6
+min = 1.90
+
+# Outline: two rows of 63% tiles around a 100 um spine at 3:1, with room for
+# a wider spine at the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 338000

@@ -28,3 +28,9 @@ name = "clk"
 modes = ["func", "capture"]
 period_ns = 0.680
 uncertainty_ns = [0.005, 0.020]
+
+# Outline: 63% utilization (standard cells over core less macros) at the routed
+# cell area of the frozen RTL, rounded up to the next 2:1 step of the die grid
+[[goal]]
+figure = "die_area_um2"
+max = 24300
