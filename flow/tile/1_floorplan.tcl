@@ -84,10 +84,15 @@ if {$die_height < $least_height} {
   set die_height [expr {ceil($least_height / $die_grid) * $die_grid}]
   set die_width [expr {$aspect_ratio * $die_height}]
 }
+# Size the core for the target and leave the die's rounding to the grid in the pin
+# edge's margin. Given to the core, the rounding put the routed tile at 61.7%.
+set core_height [expr {ceil($core_area / ($die_width - $margin_x) / $row_height - 1e-6) * $row_height}]
+set margin_north [expr {max($core_margin_north, $die_height - $core_margin_south - $core_height)}]
 set core_llx $core_margin_side
 set core_lly $core_margin_south
 set core_urx [expr {$die_width - $core_margin_side}]
-set core_ury [expr {$die_height - $core_margin_north}]
+set core_ury [expr {$die_height - $margin_north}]
+puts [format "Core for %.0f um2: north margin %.3f um" $core_area $margin_north]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
   [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
 
@@ -125,7 +130,7 @@ proc place_group {names x} {
     if {$orient eq "MY"} {
       set x [snap_up [expr {$x + $::sram_width + $::pin_channel}]]
     } else {
-      set x [snap_up [expr {$x + $::sram_width}]]
+      set x [snap_up [expr {$x + $::sram_width + $::macro_pair_gap}]]
     }
   }
   return $x

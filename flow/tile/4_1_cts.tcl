@@ -54,7 +54,7 @@ if {[llength $sram_gates] != 8} {
 }
 
 # Build the register tree
-build_clock_trees $clock_sink_slew $clock_skew_limit
+build_clock_trees $clock_sink_slew $clock_skew_limit -buf_list $clock_tree_cells
 estimate_parasitics -placement
 
 # Aim the SRAM clocks ahead of the mean register clock

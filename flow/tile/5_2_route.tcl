@@ -16,6 +16,15 @@ detailed_route -output_drc $::env(TILE_BUILD)/reports/route_drc.rpt -verbose 1
 use_extraction_rules $::platform_dir/rcx_patterns.rules
 repair_timing_on_routes $routed_setup_margin $hold_margin $::env(TILE_BUILD)/reports/route_drc.rpt
 
+# Mend what the router's checker still finds, and route once more where that is not
+# enough. One short was left after the repair's own routing and stopped extraction (run R48).
+set left [mend_route]
+if {$left > 0} {
+  detailed_route -output_drc $::env(TILE_BUILD)/reports/route_drc.rpt -verbose 1
+  set left [mend_route]
+}
+puts "Router violations left: $left"
+
 # Fill the rows with plain fillers
 filler_placement $fill_cells
 global_connect

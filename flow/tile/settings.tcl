@@ -2,8 +2,9 @@
 
 # Floorplan
 set target_utilization 0.63
-# Clock tree, hold and repair buffers expected after placement, as a share of cell area
-set growth_allowance 0.08
+# Tree, hold, scan-enable and repair cells added after synthesis, as a share of the
+# synthesized cell area with scan twins, taps apart (18% to 20% on the routed tiles of run R49)
+set growth_allowance 0.18
 set aspect_ratio 2.0
 set die_grid 2.16
 set core_margin_side 0.864
@@ -17,6 +18,9 @@ set key_pattern {kv_store.*g_kind\\?\[0\\?\]}
 set value_pattern {kv_store.*g_kind\\?\[1\\?\]}
 set pin_channel 12.96
 set macro_halo 1.08
+# Back-to-back macros stand apart by M4's end-of-line spacing, because their
+# obstructions fill the whole outline on M1 to M4
+set macro_pair_gap 0.04
 set hold_band 1.08
 set port_strip_depth 6.48
 
@@ -57,9 +61,15 @@ set clock_skew_limit 25
 set sram_clock_lead 100
 set sram_clock_window 15
 set sram_clock_delay_cell BUFx2_ASAP7_75t_R
-set sram_clock_gate_cell ICGx2_ASAP7_75t_R
-set sram_clock_driver_cell BUFx12f_ASAP7_75t_R
-set sram_branch_cell BUFx12f_ASAP7_75t_R
+# The SRAM branch runs in SLVT, so it still leads the faster register tree
+set sram_clock_gate_cell ICGx2_ASAP7_75t_SL
+set sram_clock_driver_cell BUFx12f_ASAP7_75t_SL
+set sram_branch_cell BUFx12f_ASAP7_75t_SL
+# Build the register tree from strong LVT buffers. The tree builder's own choice put
+# registers at 343 ps at SS, and the top balances its registers to that. With BUFx24
+# as well they came at 220 ps, but two of them side by side in a macro channel took
+# the static drop to 1.05% (runs R46 to R48).
+set clock_tree_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Repair behind the tree
