@@ -143,8 +143,11 @@ set rules {
   res     {^res_}                          west  {M4 M6}
   apb     {^(apb_|irq$|pclk$|presetn$)}    south {}
   test    {^(rst_n$|test_mode$|scan_)}     west  {}
-  clock   {^clk$}                          west  {}
+  clock   {^clk$}                          south {}
 }
+# The clock enters below the channel between the two middle columns
+set feed_low [expr {[lindex [lindex $lower 1] 1] + $tile_width}]
+set feed_high [lindex [lindex $lower 2] 1]
 foreach {name pattern side pin_layers} $rules {
   set count 0
   set wrong {}
@@ -157,8 +160,8 @@ foreach {name pattern side pin_layers} $rules {
     set layer [pin_layer $bterm]
     set box [$bterm getBBox]
     if {$where ne $side || ([llength $pin_layers] > 0 && [lsearch -exact $pin_layers $layer] < 0)
-        || ($side eq "south" && [um [$box xMax]] > $interface)
-        || ($name eq "clock" && ([um [$box yMin]] < $spine_low || [um [$box yMax]] > $spine_high))} {
+        || ($name eq "apb" && [um [$box xMax]] > $interface)
+        || ($name eq "clock" && ([um [$box xMin]] < $feed_low || [um [$box xMax]] > $feed_high))} {
       lappend wrong "[$bterm getName]:$where:$layer"
     }
   }

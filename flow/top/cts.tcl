@@ -157,13 +157,20 @@ foreach iterm $sinks {
 }
 puts "cts: [llength $sinks] sinks on clk"
 
-# Feed the trunk at the middle of the spine, so the two arms reach mirrored columns together
+# Feed the trunk at the middle of the spine, so the two arms reach mirrored columns
+# together, from the clock pin on the south edge straight below that point
 set trunk_cells {}
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_x [expr {[um [$pin_box xMax]] + 2.0}]
-set root_net [add_clock_buffer clock_root $trunk_cell $root_x $spine_y $clock_net]
-set feed_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
-set feed_net [trunk_line clock_feed $root_x $feed_x $root_net]
+set feed_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root_y [expr {[um [$pin_box yMax]] + 2.0}]
+set root_net [add_clock_buffer clock_root $trunk_cell $feed_x $root_y $clock_net]
+set hops [expr {max(1, int(ceil(($spine_y - $root_y) / $trunk_spacing)))}]
+set feed_net $root_net
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set y [expr {$root_y + ($spine_y - $root_y) * $hop / double($hops)}]
+  set feed_net [add_clock_buffer clock_feed_$hop $trunk_cell $feed_x $y $feed_net]
+}
+puts [format "cts: clock fed from the south edge at x %.1f in %d hops" $feed_x $hops]
 
 # Build both arms, a tap buffer at each column, and the interface tap at the west end
 set tap_nets {}
@@ -333,6 +340,26 @@ foreach name $column_registers {
 }
 set register_target [expr {$register_sum / [llength $column_registers]}]
 puts [format "cts: column registers at %.1f ps on average" $register_target]
+
+# Hold the columns back where the interface region's registers come later. Its tree
+# spans the west edge a hop beyond column 0 and cannot come earlier, and the port
+# budgets count from the mean of both: left alone, it clocked 36 ps after the columns
+# at both corners (run R47).
+proc column_register_mean {} {
+  set sum 0.0
+  foreach name $::column_registers {
+    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $::column_registers]}]
+}
+set interface_lag [expr {[tap_arrival interface] - $register_target}]
+if {$interface_lag > $clock_tap_window} {
+  for {set column 0} {$column < $columns} {incr column} {
+    pad_tap $column [expr {[tap_arrival $column] + $interface_lag}]
+  }
+  set register_target [column_register_mean]
+  puts [format "cts: columns held back %.1f ps, their registers now at %.1f ps" $interface_lag $register_target]
+}
 pad_tap interface $register_target
 
 # Compare the interface registers with the column registers at both corners

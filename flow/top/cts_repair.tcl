@@ -77,16 +77,22 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
-# Mend the slew that hold cells leave on long nets, then hold once more
+# Mend the slew that hold cells leave on long nets, then hold once more. The hold cells
+# are held from here on: the setup repair below sized 6,846 of them up to BUFx2 and BUFx4,
+# which took the top's hold-cell share to 7.85% (run R41).
 set_dont_use $hold_cells
+set_dont_touch [get_cells -quiet hold*]
 repair_design -slew_margin $data_slew_margin
 unset_dont_use $hold_cells
+unset_dont_touch [get_cells -quiet hold*]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
-# Win back the setup that the hold cells took
+# Win back the setup that the hold cells took, elsewhere on their paths
 set_dont_use $hold_cells
+set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
+unset_dont_touch [get_cells -quiet hold*]
 
 # Legalize
 detailed_placement

@@ -18,6 +18,23 @@ foreach port [get_ports *] {
     }
   }
 }
+
+# Buffer the inputs that buffer_ports passes by. It left apb_psel and apb_penable
+# without a buffer (run R42), and the clocks and test inputs get their own trees.
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk scan_en test_mode}} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] ref_name] eq $port_buffer_cell} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+    -buffer_name input_port_buffer -net_name input_port_net]
+  lappend port_buffers [get_full_name $buffer]
+  puts "place: $name buffered at its port"
+}
 set port_buffers [lsort -unique $port_buffers]
 set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $port_buffers] port buffers held"
@@ -145,7 +162,7 @@ detailed_placement
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 set_dont_use [get_lib_cells */HB*]
-repair_design
+repair_design -slew_margin $data_slew_margin
 unset_dont_use [get_lib_cells */HB*]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -23,9 +23,55 @@ global_route -start_incremental
 # or cloned and the clock tree left alone. Allowed all its moves here, repair shrank
 # 799 cells and moved others, and the rerouted top lost 53 ps of setup against the
 # repair's own estimate (run R38).
+# Put a buffer back on every input port that meets logic directly. The repair on the
+# extracted routes took out the held port buffers of apb_psel and apb_penable (run R41).
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk}} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+    -buffer_name input_port_buffer -net_name input_port_net
+  puts "eco: $name buffered at its port"
+}
+
 set hold_cells [get_lib_cells */HB*]
 set_dont_use $hold_cells
 repair_design
+
+# Repair the scan enable network on its routed wires, with the enable switching and the
+# network's hold released for the repair alone. Held since placement and constant under
+# case analysis, it reached 274 scan enable pins with up to 296 ps of slew at SS (run R42).
+set enable_cells {}
+set enable_nets [list [get_full_name [get_nets -of_objects [get_ports scan_en]]]]
+set frontier $enable_nets
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_lib_cells -of_objects $cell]
+      if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+        continue
+      }
+      lappend enable_cells [get_full_name $cell]
+      set output [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+      lappend enable_nets $output
+      lappend next $output
+    }
+  }
+  set frontier $next
+}
+unset_dont_touch [get_cells $enable_cells]
+unset_dont_touch [get_nets $enable_nets]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $data_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: scan enable network of [llength $enable_cells] cells repaired on its routes"
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_size_down \
   -skip_cell_moves -skip_placing_again -skip_last_gasp
 unset_dont_use $hold_cells

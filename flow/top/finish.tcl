@@ -26,15 +26,17 @@ proc route_violations {report} {
   return $count
 }
 
-# Route the nets that the ECO took up, then route on the wires while the count falls
+# Route the nets that the ECO took up, then route on the wires while the count falls.
+# The first call may end with more violations than it met: after an ECO of 6,004 cells
+# it left 4,375 on M1, which the next call cleared (run R47).
 file mkdir $results/reports
 set left [route_violations $results/reports/finish_drc.rpt]
-for {set round 1} {$round == 1 || ($left > 0 && $round <= $finish_rounds)} {incr round} {
+for {set round 1} {$round <= $finish_rounds} {incr round} {
   puts "finish: $left violations, routing (round $round)"
   detailed_route -output_drc $results/reports/finish_route_drc.rpt -verbose 1
   set before $left
   set left [route_violations $results/reports/finish_drc.rpt]
-  if {$left >= $before} {
+  if {$left == 0 || ($round > 1 && $left >= $before)} {
     break
   }
 }

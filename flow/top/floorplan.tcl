@@ -116,8 +116,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Routing layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Clock at spine height on the west edge
-place_pin -pin_name clk -layer M4 -location [list 0 $spine_centre] -force_to_die_boundary
+# Clock on the south edge below the channel between the middle columns, where the trunk
+# splits into its two arms. Entering on the west edge at spine height, it ran 520 um east
+# to that point first, and the top's registers clocked at 850 ps at SS, whose 5% derate
+# cost the AXI inputs about 85 ps of their window (run R42).
+set feed_column [expr {$columns / 2 - 1}]
+set clock_x [expr {$east_column_x - ($columns - 1 - $feed_column) * $column_pitch + $tile_width + ($column_pitch - $tile_width) / 2.0}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+puts [format "floorplan: clk at x %.3f on the south edge" $clock_x]
 
 # Streams and AXI4 on the west edge, results low, AXI4 around the spine, candidates high
 proc ports_matching {pattern} {

@@ -113,7 +113,10 @@ proc fence {name stage x1 y1 x2 y2} {
   puts [format "place: %s holds %d registers in %.1f %.1f %.1f %.1f" $name [llength $stage] \
     [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}]]
 }
-fence spine_west $west_stage [expr {[$keepout_box xMin] - 36 * $dbu}] $spine_low [expr {[$keepout_box xMin] - 2 * $dbu}] $spine_high
+# The west stage stands 30 um back from the keep-out, so its 1,300 wires can climb to M6
+# before they cross it. Fenced against the keep-out's edge, they turned round its north-west
+# corner in one place and left 565 router markers there (run R42).
+fence spine_west $west_stage [expr {[$keepout_box xMin] - 66 * $dbu}] $spine_low [expr {[$keepout_box xMin] - 32 * $dbu}] $spine_high
 fence spine_east $east_stage [expr {$die_width * 2 / 3 - 20 * $dbu}] $spine_low [expr {$die_width * 2 / 3 + 20 * $dbu}] $spine_high
 
 # Put each port's register next to its pin before the rest is placed. The plan

@@ -34,7 +34,8 @@ set core_margin 1.080
 set spine_height 100.0
 set channel_width 10.0
 set columns 4
-set aspect_ratio 3.0
+# A little over 3:1 keeps the interface region about 80 um wide beside the wider tile
+set aspect_ratio 3.02
 set keepout_size 70.0
 set keepout_layers {M1 M2 M3 M4 M5}
 set tile_halo 1.080
