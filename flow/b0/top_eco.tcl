@@ -1,0 +1,84 @@
+# Top B0 timing ECO
+
+source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/top/load.tcl
+source $::env(FLOW_DIR)/b0/settings.tcl
+source $::env(FLOW_DIR)/b0/eco_steps.tcl
+set a0 $::env(A0_TOP_BUILD)
+file mkdir $results/reports
+
+# Load the routed A0 top at both corners, on its extraction and the B0 tile's views.
+# The wires are annotated ahead of the constraints, whose port budgets follow the
+# clock arrival.
+define_corners slow fast
+foreach lib [concat $slow_libs [list $tile_lib]] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs [list $tile_fast_lib]] {
+  read_liberty -corner fast $lib
+}
+read_db $a0/final.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers $clock_wire_layers
+route_clock_trunk
+foreach corner {slow fast} {
+  read_spef -corner $corner $a0/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $top_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+report_eco_figures eco_before
+
+# Note the A0 cells and keep the clock network as built
+remove_fillers
+set notes [note_cells $block]
+set held [hold_clock_network $block]
+global_route -start_incremental
+
+# Repair data-net slew. The smallest buffers are kept out, because chains of them on
+# the long stream nets cost up to 150 ps of setup at 80 ps.
+set hold_cells [get_lib_cells */HB*]
+set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_*}]
+set_dont_use $hold_cells
+set_dont_use $small_buffers
+repair_design -slew_margin $eco_slew_margin
+
+# Repair the scan enable network
+repair_scan_enable $eco_slew_margin
+unset_dont_use $small_buffers
+
+# Repair setup at the slow corner on the cells in place. Threshold swaps are left out,
+# because the global router takes up the wires of every cell whose master changes, and
+# 5,551 swaps in one trial left 6,535 violations that the router could not clear.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+  -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_vt_swap
+unset_dont_use $hold_cells
+
+# Repair hold at the ends that miss, with scan_en free so that shift paths count too.
+# Hold goes first where an end has too little setup slack for both, as in the A0
+# repair behind the tree.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $top_hold_margin -hold_missed_only -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+
+# Take back at the slow corner what the hold cells took
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+  -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_vt_swap
+unset_dont_use $hold_cells
+release_clock_network $held
+
+# List the changes
+set changed [changed_cells $block $notes]
+puts "eco: [llength $changed] cells new or resized"
+write_changes $results/reports/eco_cells.txt $changed $notes
+report_eco_figures eco_estimate
+
+# Legalize the changed cells and take up their nets' wires. The finishing stage routes
+# them in a session of its own.
+legalize_changed $block $changed $max_move
+take_up_wires $changed $notes
+global_route -end_incremental
+
+save_stage 6_2_eco
