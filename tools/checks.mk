@@ -44,7 +44,7 @@ $(SCAN_DIR)/cells_%.v: $(wildcard $(KIT_MODELS)/*.v)
 	  | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
 	  | $(PYTHON) -c 'import re, sys; print(re.sub(r"^(\s*)wire (delayed_[A-Za-z]+(?:, *delayed_[A-Za-z]+)*);", lambda m: m.group(1) + " ".join(("wire %s = %s;" if n == "delayed_CLK" else "wire %s; assign #(0.01) %s = %s;") % ((n, n[8:]) if n == "delayed_CLK" else (n, n, n[8:])) for n in re.split(r", *", m.group(2))), sys.stdin.read(), flags=re.M), end="")' > $@
 
-$(SCAN_DIR)/tile/files.f: $(SCAN_DIR)/cells_R.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tests/scan/kva_tile_scan_tb.sv | build/kva_tile/final.v
+$(SCAN_DIR)/tile/files.f: $(SCAN_DIR)/cells_R.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tests/scan/kva_tile_scan_tb.sv build/kva_tile/final.v
 	@mkdir -p $(@D)
 	echo $(SCAN_DIR)/cells_R.v > $@
 	echo $(SCAN_DIR)/cells_L.v >> $@
@@ -87,7 +87,7 @@ SCAN_ENGINE_DIR := $(SCAN_DIR)/engine
 SCAN_ENGINE_TOP := build/kva_engine/final.v
 SCAN_ENGINE_TILE := build/kva_tile/final.v
 
-$(SCAN_ENGINE_DIR)/files.f: $(SCAN_DIR)/cells_R.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tests/scan/kva_engine_scan_tb.sv | $(SCAN_ENGINE_TOP) $(SCAN_ENGINE_TILE)
+$(SCAN_ENGINE_DIR)/files.f: $(SCAN_DIR)/cells_R.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tests/scan/kva_engine_scan_tb.sv $(SCAN_ENGINE_TOP) $(SCAN_ENGINE_TILE)
 	@mkdir -p $(@D)
 	echo $(SCAN_DIR)/cells_R.v > $@
 	echo $(SCAN_DIR)/cells_L.v >> $@

@@ -44,7 +44,7 @@ endef
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/2_1_floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) | $(TILE_LEF) $(TILE_LIB)
+$(TOP_RESULTS)/2_1_floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB)
 	$(call top_stage,flow/top/floorplan.tcl,2_1_floorplan)
 
 $(TOP_RESULTS)/2_2_power.odb: flow/top/power.tcl $(TOP_RESULTS)/2_1_floorplan.odb
