@@ -8,7 +8,7 @@ export FLOW_HOME
 .DEFAULT_GOAL := help
 .PHONY: help cases model-test unit-test function bench-tile bench-engine \
 	layout signoff check-floorplan check-slack check-markers check-routing early ci ci-function ci-layout ci-checks \
-	clean
+	handoff handoff-b0 clean
 
 help:
 	@echo "make ci          what CI runs: model, unit benches, sign-off's function checks,"
@@ -17,12 +17,15 @@ help:
 	@echo "make signoff     both levels to GDS, the sign-off command's whole run at each"
 	@echo "                 level and the project's own checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make handoff     copy both levels' A0 views into build/handoff/a0 with a manifest;"
+	@echo "                 make handoff-b0 does the same for B0 into build/handoff/b0"
 
 # Tool-specific rules
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/layout_top.mk
 include tools/checks.mk
+include tools/b0.mk
 
 # Reference model and its cases
 cases:
@@ -68,7 +71,7 @@ check-routing: build/kva_tile/final.def
 	signoff run signoff/kva_tile.toml --only routing,placement,macros,grid --out build/signoff/kva_tile.routing
 
 # Constraints and taps on each level's placed layout
-early: build/kva_tile/3_place.def build/kva_engine/3_place.def
+early: build/kva_tile/3_place.def build/kva_engine/3_place.odb
 	signoff run signoff/kva_tile.toml --early build/kva_tile/3_place.def --out build/signoff/kva_tile.early
 	signoff run signoff/kva_engine.toml --early build/kva_engine/3_place.def --out build/signoff/kva_engine.early
 
@@ -116,22 +119,147 @@ $(B0_TARGETS): b0-exposure-%:
 	  | tee $(CHECKS_DIR)/$*.b0_exposure.log | grep -E "b0_exposure|ERROR"
 
 # Sign-off of both levels from the sources: the layouts to GDS, the command's whole run
-# at the tile and then at the top, which needs the tile's run, and the project's own checks
+# at the tile and then at the top, which needs the tile's run, and the project's own
+# checks; then the B0 ECO on the A0 layouts, its sign-off at both levels and its checks
+# Each step runs in turn and whatever an earlier one gave, and the run fails if any fails.
+.PHONY: signoff-tile signoff-engine signoff-checks signoff-b0
 signoff: layout
+	$(MAKE) -k signoff-tile .WAIT signoff-engine .WAIT signoff-checks .WAIT signoff-b0
+
+signoff-tile:
 	signoff run signoff/kva_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/kva_tile
+
+signoff-engine:
 	signoff run signoff/kva_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/kva_engine
+
+signoff-checks:
 	$(MAKE) -k check-floorplan check-slack check-markers equiv-tile equiv-engine flat-timing xcheck scan-tile scan-engine cell-mix b0-exposure
 
-# CI: function checks beside the layout, then the checks that read the layout
-ci-function: model-test unit-test function
+signoff-b0:
+	$(MAKE) b0-tile b0-views b0-top
+	$(MAKE) -k b0-signoff b0-checks
 
-ci-layout: layout check-floorplan check-slack check-markers equiv-tile equiv-engine
+# CI in three lanes side by side
+#
+# Each lane takes its steps in turn (.WAIT), so that all that can run at once stays
+# within the machine's 15 cores: 8 threads for the layout, 4 for the checks that read
+# it and 3 for sign-off's function checks. The top's layout is the critical path.
+# .ci/run gives -j and --output-sync.
+CI_FUNCTION_JOBS := 3
+CI_CHECK_JOBS := 4
 
-ci-checks: early xcheck scan-tile check-routing cell-mix b0-exposure
+ci: ci-layout ci-checks ci-function
 
-ci:
-	$(MAKE) -k --output-sync=target -j2 ci-function ci-layout
-	$(MAKE) -k ci-checks
+# Synthesis, the tile to its views, the top through detailed routing and its checks
+ci-layout: syn-tile .WAIT syn-engine .WAIT tile-route .WAIT ci-tile-lef .WAIT ci-tile-fast .WAIT ci-tile-typical .WAIT \
+	top-route .WAIT ci-top-checks
+
+# The tile's views one at a time, since all three corners at once take 12 threads. Each
+# file stands behind a phony target because .WAIT does not hold back a missing file that
+# .SECONDARY makes intermediate.
+.PHONY: ci-tile-lef ci-tile-fast ci-tile-typical
+ci-tile-lef: $(TILE_BUILD)/kva_tile.lef
+ci-tile-fast: $(TILE_BUILD)/kva_tile_fast.lib
+ci-tile-typical: $(TILE_BUILD)/kva_tile_typical.lib
+
+# B0 exposure of the top beside its other checks, which take their turn
+.PHONY: ci-top-checks ci-top-checks-serial
+ci-top-checks: b0-exposure-kva_engine ci-top-checks-serial
+
+ci-top-checks-serial: equiv-engine .WAIT cell-mix-kva_engine .WAIT check-slack .WAIT check-markers .WAIT top-gds
+
+# RTL checks first, then the tile's checks as it is placed and routed, then the placed top
+ci-checks: xcheck .WAIT unit-test .WAIT tile-check-floorplan .WAIT ci-early-kva_tile .WAIT tile-gds .WAIT \
+	equiv-tile .WAIT scan-tile .WAIT ci-routing-kva_tile .WAIT cell-mix-kva_tile .WAIT b0-exposure-kva_tile .WAIT \
+	top-check .WAIT ci-early-kva_engine
+
+ci-function: SIGNOFF_JOBS = $(CI_FUNCTION_JOBS)
+ci-function: model-test .WAIT bench-tile .WAIT bench-engine
+
+# Early sign-off and the tile's routing check, each on CI's share of the cores
+CI_EARLY_TARGETS := $(addprefix ci-early-,$(CHECK_LEVELS))
+.PHONY: $(CI_EARLY_TARGETS) ci-routing-kva_tile
+
+$(CI_EARLY_TARGETS): ci-early-%: build/%/3_place.odb
+	signoff run signoff/$*.toml --early build/$*/3_place.def -j $(CI_CHECK_JOBS) --out build/signoff/$*.early
+
+ci-routing-kva_tile: build/kva_tile/final.def
+	signoff run signoff/kva_tile.toml --only routing,placement,macros,grid -j $(CI_CHECK_JOBS) --out build/signoff/kva_tile.routing
+
+# The cell-mix and B0 exposure checks read a layout as it stands and never build it.
+# Under CI, which builds every layout, they wait for their inputs.
+ifneq ($(filter ci ci-%,$(MAKECMDGOALS)),)
+cell-mix-kva_tile: $(TILE_BUILD)/final.def
+cell-mix-kva_engine: $(TOP_RESULTS)/final.def $(TILE_BUILD)/kva_tile.lef
+b0-exposure-kva_tile: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef
+b0-exposure-kva_engine: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.spef $(TILE_BUILD)/final.def \
+	$(TILE_BUILD)/kva_tile.lef $(TILE_BUILD)/kva_tile_slow.lib $(TILE_BUILD)/kva_tile_fast.lib
+endif
+
+# Hand-off views of both levels
+#
+#   make handoff       A0, from the layout folders, into build/handoff/a0
+#   make handoff-b0    B0, from the ECO's folders, into build/handoff/b0
+# Both copy the views as they stand and build nothing, so a missing view fails the
+# target. Each level's folder gets manifest.txt with the size and SHA-256 of every file.
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := slow typical fast
+B0_BUILD ?= build/b0
+B0_TILE ?= $(B0_BUILD)/kva_tile
+B0_TOP ?= $(B0_BUILD)/kva_engine
+
+# Views of a level as source=name pairs: $(1) level, $(2) layout folder, $(3) constraint suffix
+handoff_views = $(2)/final.gds=$(1).gds $(2)/final.v=$(1).v $(2)/final.spef=$(1).spef \
+	$(foreach mode,$(HANDOFF_MODES),constraints/$(1)$(3)_$(mode).sdc=$(1)_$(mode).sdc)
+handoff_tile_views = $(call handoff_views,kva_tile,$(1),$(2)) $(1)/kva_tile.lef=kva_tile.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/kva_tile_$(corner).lib=kva_tile_$(corner).lib)
+
+HANDOFF_A0_TILE = $(call handoff_tile_views,$(TILE_BUILD),)
+HANDOFF_A0_TOP = $(call handoff_views,kva_engine,$(TOP_RESULTS),)
+HANDOFF_B0_TILE = $(call handoff_tile_views,$(B0_TILE),_b0)
+HANDOFF_B0_TOP = $(call handoff_views,kva_engine,$(B0_TOP),_b0)
+
+# Name every missing source, then fail: $(1) pairs
+define handoff_check
+	@missing=0; for pair in $(1); do \
+	  [ -f "$${pair%%=*}" ] || { echo "handoff: missing $${pair%%=*}"; missing=1; }; \
+	done; [ $$missing -eq 0 ]
+endef
+
+# Copy the pairs into a fresh folder and list them: $(1) folder, $(2) pairs
+# A constraint file that sources another one from constraints/ gets that file's text in
+# its place, because the hand-off folder has no constraints/ beside it.
+define handoff_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	@for pair in $(2); do \
+	  case $${pair#*=} in \
+	    *.sdc) awk '/^source constraints\// { file = $$2; \
+	             while ((status = (getline line < file)) > 0) print line; \
+	             if (status < 0) { print "handoff: cannot read " file > "/dev/stderr"; exit 1 } \
+	             close(file); next } { print }' "$${pair%%=*}" > "$(1)/$${pair#*=}" ;; \
+	    *) cp "$${pair%%=*}" "$(1)/$${pair#*=}" ;; \
+	  esac || exit 1; \
+	done
+	@printf "%-24s %12s  %-64s  %s\n" file bytes sha256 source > $(1)/manifest.txt
+	@for pair in $(2); do \
+	  name=$${pair#*=}; \
+	  printf "%-24s %12s  %s  %s\n" $$name $$(stat -c %s $(1)/$$name) $$(sha256sum $(1)/$$name | cut -d" " -f1) $${pair%%=*}; \
+	done >> $(1)/manifest.txt
+	@echo "handoff: $(words $(2)) files in $(1)"
+endef
+
+handoff:
+	$(call handoff_check,$(HANDOFF_A0_TILE) $(HANDOFF_A0_TOP))
+	$(call handoff_copy,$(HANDOFF_DIR)/a0/kva_tile,$(HANDOFF_A0_TILE))
+	$(call handoff_copy,$(HANDOFF_DIR)/a0/kva_engine,$(HANDOFF_A0_TOP))
+
+handoff-b0:
+	$(call handoff_check,$(HANDOFF_B0_TILE) $(HANDOFF_B0_TOP))
+	$(call handoff_copy,$(HANDOFF_DIR)/b0/kva_tile,$(HANDOFF_B0_TILE))
+	$(call handoff_copy,$(HANDOFF_DIR)/b0/kva_engine,$(HANDOFF_B0_TOP))
 
 clean:
 	rm -rf build/*

@@ -8,8 +8,10 @@ the chip around the engine must provide and what the engine assumes of it.
 Clocks and resets
 -----------------
 
-``clk`` (680 ps) enters on the west edge at spine height and ``pclk`` (10 ns)
-on the south edge. The two are asynchronous in use and related in scan shift,
+``clk`` (680 ps) enters on the south edge on M5, 535.7 um from the west edge,
+below the channel between the two middle columns where the clock trunk splits
+into its arms. ``pclk`` (10 ns) enters on the south edge of the interface
+region. The two are asynchronous in use and related in scan shift,
 where the tester drives both at 10 ns with the same edges.
 
 ``rst_n`` resets the core domain and must also reset the AXI4 interconnect
@@ -80,8 +82,46 @@ each tile its own signed-off logic power plus 24 mW for its eight SRAMs
 Hand-off views
 --------------
 
-The tile is delivered as an abstract LEF and one Liberty view per corner
-(slow, typical, fast), each written in a session with that corner alone and
-from constraints without a driving cell, so the views carry no driver delay.
-The SRAM model has only a typical view, so every timing figure through an SRAM
-is an estimate with a 10% derate.
+Both revisions are delivered as the same set of files. ``make handoff``
+copies the views of the A0 layouts into ``build/handoff/a0/kva_tile`` and
+``build/handoff/a0/kva_engine``. ``make handoff-b0`` copies those of the B0
+ECO, from ``build/b0/kva_tile`` and ``build/b0/kva_engine``, into
+``build/handoff/b0``. Neither target builds a layout, so you must build the
+layouts first (``make layout`` for A0). A missing view fails the target and
+leaves the previous hand-off folder as it was.
+
+Each folder is named after its level (``kva_tile`` or ``kva_engine``, LEVEL
+below) and holds these files:
+
+========================  ======  ===============================================
+file                      level   content
+========================  ======  ===============================================
+``LEVEL.gds``             each    layout, the engine's with the tile's merged in
+``kva_tile.lef``          tile    abstract
+``kva_tile_slow.lib``     tile    timing view at the slow corner
+``kva_tile_typical.lib``  tile    timing view at the typical corner
+``kva_tile_fast.lib``     tile    timing view at the fast corner
+``LEVEL.v``               each    netlist as routed, with scan stitched (the
+                                  engine's instantiates ``kva_tile`` eight times)
+``LEVEL.spef``            each    parasitics extracted from the routed layout of
+                                  that level alone
+``LEVEL_MODE.sdc``        each    constraints of one mode (``func``, ``shift`` or
+                                  ``capture``)
+``manifest.txt``          each    name, size in bytes, SHA-256 and source of
+                                  every file in the folder
+========================  ======  ===============================================
+
+The B0 constraints carry the 10 ps hold uncertainty and the 80 ps limit on
+data transitions. Each B0 file has the A0 file of its mode written in where
+the source tree reads it, so it needs no other file of the project, and it
+keeps the name of its A0 counterpart. The constraints of both revisions take
+the port budgets from the mean clock arrival through the procedures in the
+sign-off command's ``sdc.tcl``, which they source from its installed place,
+so your timing tool needs that file. To time across the tiles, read the
+engine's SPEF and then the tile's SPEF under each of the eight tile
+instances.
+
+The tile's Liberty views are each written in a session with that corner alone
+and from constraints without a driving cell, so the views carry no driver
+delay. The SRAM model has only a typical view, so every timing figure through
+an SRAM is an estimate with a 10% derate.
