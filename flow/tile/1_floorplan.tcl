@@ -127,13 +127,15 @@ proc place_group {names x} {
   foreach name $names orient $orients {
     place_macro -macro_name $name -location [list $x $::core_lly] -orientation $orient -exact
     puts [format "Macro %s at (%.3f, %.3f) %s" $name $x $::core_lly $orient]
+    set group_end [snap_up [expr {$x + $::sram_width}]]
     if {$orient eq "MY"} {
       set x [snap_up [expr {$x + $::sram_width + $::pin_channel}]]
     } else {
       set x [snap_up [expr {$x + $::sram_width + $::macro_pair_gap}]]
     }
   }
-  return $x
+  # Return the group's east end without the gap behind its last macro
+  return $group_end
 }
 set west_end [place_group $key_macros $core_llx]
 # Push the east group flush with the east core edge
