@@ -40,6 +40,13 @@ for {set round 1} {$round <= $finish_rounds} {incr round} {
   }
 }
 
+# Mend what the rounds leave, in windows round each marker. Four rounds after the B0
+# ECO of the top left 266 (run R59).
+if {$left > 0} {
+  set left [mend_route]
+  puts "finish: $left violations after mending"
+}
+
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
