@@ -3,7 +3,9 @@ Design review
 
 The plan was worked through by concrete cases before design started: normal
 traffic, limits and errors, mode changes, and the timing, area and power
-budgets. A second pass over the plan added the cases marked SR. Each row gives
+budgets. A second pass over the plan added the cases marked SR, and the
+changes to the clock plan during closure were reviewed the same way (CR). Each
+row gives
 the case that failed, its severity, the change made and the test or run that
 covers it. Where the covering run does not exist yet, the row says so.
 
@@ -181,6 +183,41 @@ covers it. Where the covering run does not exist yet, the row says so.
      - Top-level IR drop in the top's sign-off. With each tile's 48.9 mW
        (409 mW in all) it reads 1.74% on VDD and 1.40% on VSS (run R42),
        against 0.33% and 0.38% for the top's own 17.9 mW alone (run R34).
+   * - CR-1
+     - major
+     - With ``clk`` on the west edge at spine height, the trunk runs 520 um
+       east to its feed point and back, and the top's registers clock about
+       850 ps down the tree at SS. The port budgets count from the mean
+       register clock, so the 5% derate on both clock paths takes about 10%
+       of that, 85 ps, from the 320 ps window of an AXI input (R42: setup
+       -46.8 ps on ``axi_rdata``).
+     - ``clk`` enters on the south edge below the channel between the middle
+       columns and climbs straight to the feed point; the tile's register
+       tree is built from strong buffers (CR-2).
+     - Runs R47 and R48: insertion at the tiles' pins and the top's
+       registers at SS and FF, and the AXI inputs' slack.
+   * - CR-2
+     - minor
+     - The tile's register tree from the tree builder's own cells reaches the
+       registers at 343 ps at SS, and the top balances its registers to that.
+       With strong LVT buffers it reaches them at 220 ps, and the SRAM branch,
+       five cells from the clock pin, then leads the registers by 11 ps
+       instead of about 100 ps. With BUFx24 in the tree, two of them in one
+       SRAM channel took the tile's static drop to 1.05%.
+     - The register tree is built from BUFx16f and BUFx12f in LVT and the SRAM
+       branch from SLVT cells: registers at 243 to 258 ps, SRAM clocks at
+       about 152 ps, padded to a lead of about 100 ps.
+     - Runs R46 to R49; the tile's sign-off R54 (setup +23.5 ps, IR drop
+       0.99%).
+   * - CR-3
+     - major
+     - The interface region's clock tap hangs a trunk hop beyond column 0 and
+       drives a tree over the whole west edge. Once the columns came earlier
+       (CR-1), its registers clocked 36 ps after the columns at both corners,
+       which moves the AXI and stream windows against the mean.
+     - The column taps are held back by the interface's lag with clock pads,
+       before the interface tap is padded to the columns.
+     - Run R47: interface and column registers at SS and FF after the tree.
 
 The M7 layer runs vertically, so only M6 crosses the keep-out east to west.
 With M4 and M6 in the strips beside it, about 2,190 tracks carry about 1,400

@@ -276,6 +276,20 @@ die. The four handshake outputs (``axi_arvalid``, ``axi_rready``,
 fall in the cycle ``rst_n`` falls although the logic behind them enters reset
 two edges later.
 
+Inside a tile the register tree is built from strong LVT buffers and reaches
+the registers about 250 ps after the tile's clock pin at SS. The SRAM clocks
+come from a branch of their own off the clock pin, built from SLVT cells
+behind each SRAM's clock gate, and are padded to lead the registers by about
+100 ps, so read data reaches its first register early in the cycle. At the
+top, ``clk`` enters on the south edge below the channel between the two middle
+columns, climbs to the spine and runs along it in two arms, with a tap at each
+column for both tiles' clock pins and the spine registers below it. The trees
+below the column taps are balanced against the tiles' insertion from their
+timing views. The interface region's registers hang on a tap at the west end
+of the spine, and the column taps are padded so that the interface region and
+the columns clock together, since the port budgets count from the mean clock
+arrival of both.
+
 The core reset reaches the tiles through a pipeline of equal depth to every
 column (4 cycles). The top's own logic and its port handshakes are held in
 reset until the tiles' delayed reset has been released, so no port accepts a
@@ -290,6 +304,12 @@ the value macros along the east short edge, and the lanes run between them.
 Utilization is standard-cell area (taps, tree and repair buffers included)
 over the core area less the macros, with a target of 63%.
 
+.. figure:: images/kva_tile_place.png
+
+   The placed tile of run R52, 220.32 x 110.16 um: key SRAMs on the west
+   short edge, value SRAMs on the east, lanes between them and the port
+   strip along the north edge (drawn by ``make tile-image``).
+
 The top is about 3:1. An interface region on the west edge holds the AXI4
 reader, candidate input, output buffer, scheduler and APB registers, with the
 AXI4 and stream pins on the west edge and the APB pins on the south edge. The
@@ -302,19 +322,25 @@ Sizes
 ~~~~~
 
 The tile's outline is derived from the synthesized netlist. Its cell area
-with scan flops is grown by 8% for the clock tree, hold and repair buffers,
-taps are added, the sum is divided by the 63% target and the eight SRAMs
+with scan flops is grown by 18% for the clock tree, hold, scan-enable and
+repair cells, which is what the routed tile added (run R49), taps are added,
+the sum is divided by the 63% target and the eight SRAMs
 (8 x 16.72 x 84 um = 11,236 um2) are added. At one lane this gives a core of
-about 22,200 um2 and, at 2:1 on a 2.16 um grid, a die of 216.0 x 108.0 um.
-The SRAMs stand flush with the south core edge, 84 um tall, which leaves a
-strip of about 20 um along the north edge for the port registers.
+about 22,750 um2. The die is the next 2:1 step on a 2.16 um grid that holds
+it, 220.32 x 110.16 um, and the core keeps the size that the target gives, so
+the rounding is left in the margin along the pin edge (3.78 um). The SRAMs
+stand flush with the south core edge, 84 um tall, which leaves a strip of
+about 20 um along the north edge for the port registers. Back-to-back SRAMs
+stand 0.074 um apart, the next site step past M4's end-of-line spacing,
+because their obstructions fill their outlines on M1 to M4.
 
 The top's height is two tiles, a 100 um spine and 5 um margins, rounded to
-whole rows: 325.9 um. Its width is three times that, 977.6 um. The four
-columns stand at a pitch of 221.2 um (216 um of tile and a 10.2 um channel,
+whole rows: 330.2 um. Its width is 3.02 times that, 997.1 um, which keeps the
+interface region about 80 um wide beside the wider tile. The four columns
+stand at a pitch of 230.688 um (220.32 um of tile and a 10.4 um channel,
 rounded to the common 0.432 um grid of sites and M5 tracks) from the east
-edge, which leaves an interface region of 77 um on the west. The keep-out's
-centre lies at 325.9 um from the west edge, a third of the width.
+edge, which leaves an interface region of 79.5 um on the west. The keep-out's
+centre lies at 332.4 um from the west edge, a third of the width.
 
 Cell mix and B0 exposure
 ~~~~~~~~~~~~~~~~~~~~~~~~
