@@ -472,3 +472,173 @@ view is an estimate.
      - 
      - 15,188
      - ``r17-top-closure-4.rst``
+   * - R45
+     - tile
+     - outline 220.32 x 110.16 um, SRAM pairs 0.074 um apart, routed
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 7,364
+     - ``r18-tile-outline-clock.rst``
+   * - R46
+     - tile
+     - register tree of strong LVT buffers, SLVT SRAM branch, routed
+     - +105
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 7,158
+     - ``r18-tile-outline-clock.rst``
+   * - R47
+     - engine
+     - clock entry on the south edge, west stage off the keep-out, routed
+     - -35.4
+     - -0.97
+     - +8.2 (FF)
+     - 0
+     - 4,375
+     - 15,269
+     - ``r19-top-closure-5.rst``
+   * - R48
+     - tile
+     - sign-off on R46, FAIL (ir 1.05%, drc 1 marker)
+     - +19.8
+     - 0
+     - +11.2 (FF)
+     - 
+     - 
+     - 7,049
+     - ``r18-tile-outline-clock.rst``
+   * - R49
+     - tile
+     - tree without BUFx24, route mending, routed
+     - +101.5
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 7,351
+     - ``r18-tile-outline-clock.rst``
+   * - R50
+     - engine
+     - columns held back to the interface, second finishing call, routed
+     - -46.0
+     - -0.82
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 15,363
+     - ``r19-top-closure-5.rst``
+   * - R51
+     - tile
+     - sign-off on R49, SIGNOFF PASS
+     - +9.9
+     - 0
+     - +12.0 (FF)
+     - 
+     - 0
+     - 7,242
+     - ``r18-tile-outline-clock.rst``
+   * - R52
+     - tile
+     - east SRAM group flush with the core, routed
+     - +111.3
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 7,079
+     - ``r18-tile-outline-clock.rst``
+   * - R53
+     - engine
+     - routed on R52, recovered, ECO, finished
+     - -36.6
+     - -1.34
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 15,208
+     - ``r19-top-closure-5.rst``
+   * - R54
+     - tile
+     - sign-off on R52, FAIL (drc 2 markers)
+     - +23.5
+     - 0
+     - +11.5 (FF)
+     - 
+     - 
+     - 7,079
+     - ``r18-tile-outline-clock.rst``
+   * - R55
+     - engine
+     - sign-off whole run on R53, slack and electrical open, routing and DRC not ended when written
+     - -36.3
+     - -1.35
+     - met
+     - 
+     - 0
+     - 15,208
+     - ``r19-top-closure-5.rst``
+   * - R56
+     - engine
+     - flat timing on R53
+     - -63.4
+     - 
+     - -2.4 (FF)
+     - 
+     - 
+     - 
+     - ``r19-top-closure-5.rst``
+   * - R57
+     - both
+     - scan shift simulation on R52 and R53, SCAN PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r19-top-closure-5.rst``
+   * - R58
+     - tile
+     - B0 ECO on R52
+     - +23.4
+     - 0
+     - +5.5 (FF)
+     - 
+     - 0
+     - 7,083
+     - ``r20-b0-eco.rst``
+   * - R59
+     - engine
+     - B0 ECO on R53
+     - -32.4
+     - -0.66
+     - -4.1 (FF)
+     - 
+     - 266
+     - 15,466
+     - ``r20-b0-eco.rst``
+   * - R60
+     - tile
+     - B0 sign-off checks (slack, electrical, frozen, clocks, sdc), pass
+     - +23.5
+     - 0
+     - +6.5 (FF)
+     - 
+     - 
+     - 7,083
+     - ``r20-b0-eco.rst``
+   * - R61
+     - engine
+     - B0 flat timing, equivalence and tile scan
+     - -59.0
+     - 
+     - -11.4 (FF)
+     - 
+     - 
+     - 
+     - ``r20-b0-eco.rst``
