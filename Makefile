@@ -122,9 +122,11 @@ $(B0_TARGETS): b0-exposure-%:
 # at the tile and then at the top, which needs the tile's run, and the project's own
 # checks; then the B0 ECO on the A0 layouts, its sign-off at both levels and its checks
 # Each step runs in turn and whatever an earlier one gave, and the run fails if any fails.
-.PHONY: signoff-tile signoff-engine signoff-checks signoff-b0
+.PHONY: signoff-steps signoff-tile signoff-engine signoff-checks signoff-b0
 signoff: layout
-	$(MAKE) -k signoff-tile .WAIT signoff-engine .WAIT signoff-checks .WAIT signoff-b0
+	$(MAKE) -k signoff-steps
+
+signoff-steps: signoff-tile .WAIT signoff-engine .WAIT signoff-checks .WAIT signoff-b0
 
 signoff-tile:
 	signoff run signoff/kva_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/kva_tile
