@@ -132,8 +132,8 @@ is met in every mode at every corner, both APB inputs keep their port buffers,
 and the port-buffer item passes. Power and static IR drop pass (1.85% on VDD
 and 1.73% on VSS, read from the run's voltage maps, each tile drawing 49.0 mW),
 and so do the lock, design, equivalence, RTL, bench, coverage, crossings,
-gate-level simulation, mutants, placement, grid, macros, parasitics and
-corners checks. The routing and DRC checks, and those that follow them, had
+gate-level simulation, mutants, placement, grid, macros, parasitics, corners,
+clocks, constrained, exceptions, sdc and lvs checks. The routing and DRC checks, and those that follow them, had
 not ended when this record was written; the top's row in ``runs/signoff.csv``
 waits for the run's end.
 

@@ -24,9 +24,9 @@ build before it passed every check (R51), and a tested fix waits for the next
 build. The top misses the core clock by 36.3 ps at SS at sign-off (R55; R42:
 46.8 ps), between the two through-bus stages of the candidate bus, which the
 column trees clock 110 ps apart, and meets hold in every mode and corner; one
-pin is 1.2 ps over the slew limit; power and static IR drop pass, and the
-whole run's routing and DRC checks had not ended when these figures were
-written. Both routed levels are clean
+pin is 1.2 ps over the slew limit; power, static IR drop, clocks and port
+skew, constraints and LVS pass, and the whole run's routing and DRC checks had
+not ended when these figures were written. Both routed levels are clean
 in the router's own checker (R41: 878 and 486 markers), the tile meets its
 utilization and outline goals, and the top's hold-cell share is under 7%. The
 B0 ECO meets its targets at the tile (122 instances changed, no data net over
@@ -45,7 +45,7 @@ are estimates.
 |---|---|---|---|---|
 | tile: sign-off | SIGNOFF PASS | 27 of 28 checks pass; drc fails on 2 markers of one rule (V0.M1.AUX.3) in the 56 windows that the deck samples; the build before it (R49) passed every check (R51) | R54, R51 | open |
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +23.5 ps setup (SS), +11.5 ps hold (FF), every mode | R54 | met |
-| top: sign-off | SIGNOFF PASS | whole run R55 with --record: 20 checks pass (among them equivalence, RTL, bench, coverage, crossings, gate-level simulation, mutants, power, placement, grid, macros, parasitics, corners, IR); slack and electrical open; routing, DRC and the rest not ended when written | R55 | open |
+| top: sign-off | SIGNOFF PASS | whole run R55 with --record: 23 checks pass (among them equivalence, RTL, bench, coverage, crossings, gate-level simulation, mutants, power, IR, placement, grid, macros, parasitics, corners, clocks, constraints, exceptions, SDC and LVS); slack and electrical open; routing, DRC and the checks after them had not ended when written | R55 | open |
 | core clock at SS, top, routed (flow's timing on sign-off's extraction) | setup and hold met | -36.6 ps setup (TNS -1.34 ns) on the spine's through-bus stages, AXI inputs -31.6 ps; hold +23.3 ps SS, +7.1 ps FF | R53 | open |
 | core clock, top, sign-off slack | setup and hold met | -36.3 ps setup at SS in func and capture (142 ends, TNS 1.35 ns), from the west to the east through-bus stage; hold met in every mode at every corner (R42: -46.8 ps, 1,092 ends) | R55 | open |
 | flat timing across the tiles, every mode | met | setup -63.4 ps (func and capture, SS) from a scan lockup latch into tile 0's scan input, -36.6 ps on the spine; hold -2.4 ps (FF); shift at SS met | R56 | open |
