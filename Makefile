@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DEFAULT_GOAL := help
-.PHONY: help cases model-test unit-test function bench-tile bench-engine \
+.PHONY: help cases model-test script-test unit-test function bench-tile bench-engine \
 	layout signoff check-floorplan check-slack check-markers check-routing early ci ci-function ci-layout ci-checks \
 	handoff handoff-b0 clean
 
@@ -17,6 +17,7 @@ help:
 	@echo "make signoff     both levels to GDS, the sign-off command's whole run at each"
 	@echo "                 level and the project's own checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make script-test the B0 change count on a small layout, once passing, once failing"
 	@echo "make handoff     copy both levels' A0 views into build/handoff/a0 with a manifest;"
 	@echo "                 make handoff-b0 does the same for B0 into build/handoff/b0"
 
@@ -34,6 +35,18 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_cases.py --cases tests/cases
+
+# The B0 change count on a small layout: unchanged passes, a 10 um move must fail
+B0_CASES := tests/eco/b0_changes
+B0_CASE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+script-test:
+	@mkdir -p build
+	$(PYTHON) scripts/check_b0_changes.py --a0 $(B0_CASES)/a0.def --b0 $(B0_CASES)/a0.def --lef $(B0_CASE_LEF)
+	$(PYTHON) scripts/check_b0_changes.py --a0 $(B0_CASES)/a0.def --b0 $(B0_CASES)/b0_moved_10um.def \
+	  --lef $(B0_CASE_LEF) > build/script-test.log; status=$$?; cat build/script-test.log; \
+	if [ $$status -eq 1 ] && grep -q "u_buf moved 10.000 um, over 5.0 um" build/script-test.log; then \
+	  echo "script-test: the 10 um move failed the change count, as it must"; \
+	else echo "script-test: the 10 um move was not found (exit $$status)"; exit 1; fi
 
 # Unit benches of the lane, the tile and the top
 unit-test:
@@ -171,7 +184,7 @@ ci-top-checks: b0-exposure-kva_engine ci-top-checks-serial
 ci-top-checks-serial: equiv-engine .WAIT cell-mix-kva_engine .WAIT check-slack .WAIT check-markers .WAIT top-gds
 
 # RTL checks first, then the tile's checks as it is placed and routed, then the placed top
-ci-checks: xcheck .WAIT unit-test .WAIT tile-check-floorplan .WAIT ci-early-kva_tile .WAIT tile-gds .WAIT \
+ci-checks: script-test .WAIT xcheck .WAIT unit-test .WAIT tile-check-floorplan .WAIT ci-early-kva_tile .WAIT tile-gds .WAIT \
 	equiv-tile .WAIT scan-tile .WAIT ci-routing-kva_tile .WAIT cell-mix-kva_tile .WAIT b0-exposure-kva_tile .WAIT \
 	top-check .WAIT ci-early-kva_engine
 
