@@ -253,7 +253,10 @@ def main():
     top = settings.get("max_routing_layer")
     bottom = settings.get("min_routing_layer")
     high = sorted(l for l in design["special_layers"] if int(l[1:]) > 6)
-    report.check("routing layers", bottom == "M1" and top == "M6" and not high,
+    # Signal wires start at M2 (M1 holds the rails and the cells' pins), or at M1; the
+    # tile's stack ends at M6 in either case
+    report.check("routing layers", bottom in ("M1", "M2") and top == "M6" and not high
+                 and "M1" in design["special_layers"],
                  f"settings {bottom}..{top}, supply wires on {sorted(design['special_layers'])}")
 
     # Scan chains: trace from each scan_in through buffers to scan_out

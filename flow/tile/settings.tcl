@@ -31,8 +31,10 @@ set tap_distance 25
 set pin_layer M5
 set lane_pin_pitch 0.144
 
-# Routing
-set min_routing_layer M1
+# Routing: signal wires from M2 up, so the router leaves no patches of its own on M1,
+# where the deck wants each V0 as wide as its M1 (V0.M1.AUX.3). M1 keeps the rails and
+# the cells' pins.
+set min_routing_layer M2
 set max_routing_layer M6
 
 # Power grid
