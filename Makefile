@@ -17,7 +17,7 @@ help:
 	@echo "make signoff     both levels to GDS, the sign-off command's whole run at each"
 	@echo "                 level and the project's own checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
-	@echo "make script-test the B0 change count on a small layout, once passing, once failing"
+	@echo "make script-test the B0 change count and the flat timing's scan-input cut on small cases"
 	@echo "make handoff     copy both levels' A0 views into build/handoff/a0 with a manifest;"
 	@echo "                 make handoff-b0 does the same for B0 into build/handoff/b0"
 
@@ -36,7 +36,8 @@ model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_cases.py --cases tests/cases
 
-# The B0 change count on a small layout: unchanged passes, a 10 um move must fail
+# The B0 change count on a small layout: unchanged passes, a 10 um move must fail.
+# The flat timing's scan-input cut on the kit's scan flop and on bad next states.
 B0_CASES := tests/eco/b0_changes
 B0_CASE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 script-test:
@@ -47,6 +48,7 @@ script-test:
 	if [ $$status -eq 1 ] && grep -q "u_buf moved 10.000 um, over 5.0 um" build/script-test.log; then \
 	  echo "script-test: the 10 um move failed the change count, as it must"; \
 	else echo "script-test: the 10 um move was not found (exit $$status)"; exit 1; fi
+	tclsh tests/scripts/scan_cut_test.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 # Unit benches of the lane, the tile and the top
 unit-test:
