@@ -1,15 +1,15 @@
 name,figure,value
 kva_tile,bench_candidates_per_kcycle,1.949
 kva_tile,bench_cycles,40685
-kva_tile,cell_area_um2,7079.19
+kva_tile,cell_area_um2,7286.75
 kva_tile,core_area_um2,22781.7
 kva_tile,die_area_um2,24270.5
 kva_tile,excepted_endpoints,0
 kva_tile,exceptions,6
-kva_tile,hold_slack_ns,0.011456
+kva_tile,hold_slack_ns,0.009046
 kva_tile,period_ns,0.68
-kva_tile,power_mw,49.0226
-kva_tile,setup_slack_ns,0.023474
+kva_tile,power_mw,49.4164
+kva_tile,setup_slack_ns,0.021087
 kva_tile,synth_cells,35702
 kva_tile,timed_endpoints,55926
-kva_tile,wire_length_um,369543
+kva_tile,wire_length_um,370511

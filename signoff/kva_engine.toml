@@ -13,9 +13,9 @@ gds = "build/kva_engine/final.gds"
 # 2.5 ns by default to shorten the bias table writes.
 [power]
 workload = "test=workload +pclk_ns=10"
-# Each tile draws its own signed-off power, SRAMs included (run R54), since its
+# Each tile draws its own signed-off power, SRAMs included (run R65), since its
 # timing view carries no power (SR-6)
-macro_mw.kva_tile = 49.02
+macro_mw.kva_tile = 49.42
 
 # Modes
 [[mode]]

@@ -32,9 +32,9 @@ reason = "the B0 ECO changes timing alone, on the routed A0 top"
 # 2.5 ns by default to shorten the bias table writes.
 [power]
 workload = "test=workload +pclk_ns=10"
-# Each tile draws the A0 tile's signed-off power, SRAMs included (run R51), since its
+# Each tile draws the A0 tile's signed-off power, SRAMs included (run R65), since its
 # timing view carries no power (SR-6). The B0 tile adds under 1% of cells to it.
-macro_mw.kva_tile = 49.45
+macro_mw.kva_tile = 49.42
 
 # Modes
 [[mode]]
