@@ -189,6 +189,31 @@ for {set column [expr {$columns / 2 - 1}]} {$column >= 0} {incr column -1} {
 # hold cells (run R29).
 set west_net [trunk_line clock_west_interface $west_x $interface_x $west_net]
 dict set tap_nets interface [add_clock_buffer clock_tap_interface $trunk_cell $interface_x $spine_y $west_net]
+
+# Below the interface tap, split the region's 330 um height among taps of its own, each
+# led from the interface tap by repeaters, so that the tree below each spans a share of
+# the height. One tree over the whole west edge led long wires to the port registers,
+# which clocked 18 ps before the registers' mean at SS and 31 ps after it at FF, and the
+# hold cells that FF then needed at the AXI inputs took 30 ps of their setup at SS (run
+# R53).
+set interface_tap_nets {}
+set interface_tap_y {}
+set interface_tap_cells {}
+if {$interface_taps > 1} {
+  for {set k 0} {$k < $interface_taps} {incr k} {
+    set y [expr {$die_height * (2 * $k + 1) / (2.0 * $interface_taps)}]
+    set hops [expr {max(1, int(ceil(abs($y - $spine_y) / $interface_spacing)))}]
+    set net [dict get $tap_nets interface]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set hop_y [expr {$spine_y + ($y - $spine_y) * $hop / double($hops)}]
+      set net [add_clock_buffer clock_tap_interface_${k}_$hop $trunk_cell $interface_x $hop_y $net]
+    }
+    lappend interface_tap_nets $net
+    lappend interface_tap_y $y
+    lappend interface_tap_cells clock_tap_interface_${k}_$hops
+  }
+  puts "cts: interface region split among [llength $interface_tap_nets] taps at y [lmap y $interface_tap_y {format %.1f $y}]"
+}
 set east_net $feed_net
 set east_x $feed_x
 for {set column [expr {$columns / 2}]} {$column < $columns} {incr column} {
@@ -215,7 +240,19 @@ set tap_sinks {}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set tap [tap_of [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
-  $iterm connect [dict get $tap_nets $tap]
+  if {$tap eq "interface" && [llength $interface_tap_nets] > 0} {
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest 0
+    for {set k 1} {$k < [llength $interface_tap_y]} {incr k} {
+      if {abs($y - [lindex $interface_tap_y $k]) < abs($y - [lindex $interface_tap_y $nearest])} {
+        set nearest $k
+      }
+    }
+    $iterm connect [lindex $interface_tap_nets $nearest]
+    dict incr tap_sinks interface_$nearest
+  } else {
+    $iterm connect [dict get $tap_nets $tap]
+  }
   dict incr tap_sinks $tap
 }
 dict for {tap count} $tap_sinks {
@@ -248,8 +285,12 @@ detailed_placement
 # balance the gates by the branches behind them and the tiles by their views' latency
 build_clock_trees $clock_sink_slew $clock_skew_limit \
   -clk_nets [lmap net [concat $gated_nets [list $apb_clock_net]] {$net getName}]
+set tree_nets [dict values $tap_nets]
+if {[llength $interface_tap_nets] > 0} {
+  set tree_nets [concat [lsearch -all -inline -not -exact $tree_nets [dict get $tap_nets interface]] $interface_tap_nets]
+}
 build_clock_trees $clock_sink_slew $clock_skew_limit \
-  -clk_nets [lmap net [dict values $tap_nets] {$net getName}]
+  -clk_nets [lmap net $tree_nets {$net getName}]
 estimate_parasitics -placement
 
 # Time the tree with the port budgets that follow it
@@ -352,6 +393,37 @@ proc column_register_mean {} {
   }
   return [expr {$sum / [llength $::column_registers]}]
 }
+# Balance the interface region's own taps to the latest of them, since the tree below
+# each balances only its own registers
+proc mean_slow_arrival {registers} {
+  set sum 0.0
+  foreach name $registers {
+    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $registers])}]
+}
+if {[llength $interface_tap_nets] > 0} {
+  set sub_registers [lmap net $interface_tap_nets {registers_below $net}]
+  set sub_target 0.0
+  foreach registers $sub_registers {
+    if {[llength $registers] > 0} {
+      set sub_target [expr {max($sub_target, [mean_slow_arrival $registers])}]
+    }
+  }
+  foreach registers $sub_registers cell $interface_tap_cells {
+    set pads 0
+    lassign [[$block findInst $cell] getLocation] x y
+    while {[llength $registers] > 0 && [mean_slow_arrival $registers] < $sub_target - $clock_tap_window && $pads < 16} {
+      set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [get_pins $cell/A] \
+        -location [list [um $x] [um $y]] -buffer_name clock_pad_interface -net_name clock_pad_interface]
+      lappend pad_cells [get_full_name $pad]
+      estimate_parasitics -placement
+      incr pads
+    }
+    puts [format "cts: %s padded with %d buffers, its %d registers at %.1f ps against %.1f" $cell $pads \
+      [llength $registers] [mean_slow_arrival $registers] $sub_target]
+  }
+}
 set interface_lag [expr {[tap_arrival interface] - $register_target}]
 if {$interface_lag > $clock_tap_window} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -379,6 +451,80 @@ proc mean_arrival {registers corner} {
 foreach corner {slow fast} {
   puts [format "cts: %s corner, interface registers at %.1f ps and column registers at %.1f ps on average" \
     $corner [mean_arrival $interface_registers $corner] [mean_arrival $column_registers $corner]]
+}
+
+# The AXI inputs' registers against all registers, at both corners, before hold repair
+proc axi_input_registers {} {
+  set found {}
+  foreach pin [get_fanout -from [get_ports -filter "direction == input" axi_*] -endpoints_only] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
+      lappend found [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $found]
+}
+proc report_axi_skew {} {
+  set axi [axi_input_registers]
+  foreach corner {slow fast} {
+    set axi_mean [mean_arrival $axi $corner]
+    set all_mean [mean_arrival [concat $::interface_registers $::column_registers] $corner]
+    puts [format "cts: %s corner, %d AXI input registers at %.1f ps, all registers at %.1f ps, %+.1f ps apart" \
+      $corner [llength $axi] $axi_mean $all_mean [expr {$axi_mean - $all_mean}]]
+  }
+}
+report_axi_skew
+
+# Clock the east through-bus stage after the west stage that launches into it. The two
+# stages hang on the trunk's two arms, so their clock paths part at the feed point, and
+# the derates take about 75 ps from the 378 um hop between them, which no common path
+# gives back; the east stage's own outputs had 240 ps to spare (run R53). Each level
+# puts one buffer in front of the stage's clock pins on each net that reaches them.
+proc stage_arrivals {region} {
+  set arrivals {}
+  foreach inst [[$::block findRegion $region] getRegionInsts] {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend arrivals [get_property [get_pins [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise]
+    }
+  }
+  return [lsort -real $arrivals]
+}
+proc median {values} {
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+set lag_levels 0
+if {[$block findRegion spine_east] ne "NULL" && [$block findRegion spine_west] ne "NULL"} {
+  set west_median [median [stage_arrivals spine_west]]
+  while {[median [stage_arrivals spine_east]] < $west_median + $spine_east_lag && $lag_levels < 8} {
+    set stage_pins [dict create]
+    foreach inst [[$block findRegion spine_east] getRegionInsts] {
+      set clk [$inst findITerm CLK]
+      if {$clk ne "NULL"} {
+        dict lappend stage_pins [[$clk getNet] getName] $clk
+      }
+    }
+    set level_buffers 0
+    dict for {net_name iterms} $stage_pins {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set count [llength $iterms]
+      set pins [get_pins [lmap iterm $iterms {string cat [string map {\\ {}} [[$iterm getInst] getName]] /CLK}]]
+      set lag [insert_buffer -buffer_cell $spine_lag_cell -load_pins $pins \
+        -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
+        -buffer_name spine_lag -net_name spine_lag]
+      lappend pad_cells [get_full_name $lag]
+      incr level_buffers
+    }
+    estimate_parasitics -placement
+    incr lag_levels
+    puts [format "cts: east through-bus stage level %d, %d buffers, its registers at %.1f ps against the west stage's %.1f" \
+      $lag_levels $level_buffers [median [stage_arrivals spine_east]] $west_median]
+  }
 }
 
 # Repeat clock wires whose far end is slow, such as branches led round the keep-out

@@ -81,6 +81,19 @@ set trunk_layers M6-M7
 set clock_pad_cell BUFx2_ASAP7_75t_R
 set clock_tap_window 10
 set clock_repeat_slew 55
+# The east through-bus stage clocks this much after the west stage at the slow corner,
+# by levels of this buffer in front of its clock pins. BUFx4f, too weak for a leaf's
+# registers, left its clock wires slow, and the slew repair behind it then hung 521
+# repeaters on them, up to 280 ps at their inputs (run R66).
+set spine_east_lag 110
+set spine_lag_cell BUFx12f_ASAP7_75t_R
+# Taps that share the interface region's height, and their repeaters' spacing. Five
+# taps, each padded to the latest, brought the AXI input registers 3.5 ps before the
+# registers' mean at FF after the tree (one tap: 6.0 ps after it), yet once routed the
+# AXI inputs missed setup by 35.8 ps at 126 ends, against 5.4 ps at 20 ends with one
+# tap, since the padding raised the whole tree's insertion by 30 ps (runs R64, R64a)
+set interface_taps 1
+set interface_spacing 60.0
 
 # Static test ports along the spine
 set static_cell BUFx6f_ASAP7_75t_R
