@@ -5,7 +5,10 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # Load the recovered top with the parasitics extracted as sign-off extracts them
 set ::clock_tree_built 1
-load_stage_corners 6_1_recover $results/6_1_recover.spef
+# Stages read and written, as in the recovery
+set from [expr {[info exists ::env(STAGE_FROM)] ? $::env(STAGE_FROM) : "6_1_recover"}]
+set to [expr {[info exists ::env(STAGE_TO)] ? $::env(STAGE_TO) : "6_2_eco"}]
+load_stage_corners $from $results/$from.spef
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 report_stage_figures eco_before
 puts "eco: [narrow_hold_ends] ends under the hold margin of $hold_margin ps before the edits"
@@ -103,7 +106,7 @@ foreach inst [$block getInsts] {
 set touched_nets [lsort -unique $touched_nets]
 puts "eco: [llength $changed] cells new or resized, [llength $touched_nets] nets touched"
 file mkdir $results/reports
-set changes [open $results/reports/eco_cells.txt w]
+set changes [open $results/reports/${to}_cells.txt w]
 foreach inst $changed {
   set name [$inst getName]
   puts $changes "$name [expr {[dict exists $masters $name] ? [dict get $masters $name] : {new}}] [[$inst getMaster] getName]"
@@ -137,4 +140,4 @@ foreach name $touched_nets {
 puts "eco: wires of $rerouted nets taken up"
 global_route -end_incremental
 
-save_stage 6_2_eco
+save_stage $to

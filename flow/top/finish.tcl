@@ -13,7 +13,9 @@ foreach lib [concat $slow_libs [list $tile_lib]] {
 foreach lib [concat $fast_libs [list $tile_fast_lib]] {
   read_liberty -corner fast $lib
 }
-read_db $results/6_2_eco.odb
+set from [expr {[info exists ::env(STAGE_FROM)] ? $::env(STAGE_FROM) : "6_2_eco"}]
+set to [expr {[info exists ::env(STAGE_TO)] ? $::env(STAGE_TO) : "final"}]
+read_db $results/$from.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -30,17 +32,25 @@ proc route_violations {report} {
 # The first call may end with more violations than it met: after an ECO of 6,004 cells
 # it left 4,375 on M1, which the next call cleared (run R47).
 file mkdir $results/reports
-set left [route_violations $results/reports/finish_drc.rpt]
+set left [route_violations $results/reports/${to}_finish_drc.rpt]
 for {set round 1} {$round <= $finish_rounds} {incr round} {
   puts "finish: $left violations, routing (round $round)"
-  detailed_route -output_drc $results/reports/finish_route_drc.rpt -verbose 1
+  detailed_route -output_drc $results/reports/${to}_finish_route_drc.rpt -verbose 1
   set before $left
-  set left [route_violations $results/reports/finish_drc.rpt]
+  set left [route_violations $results/reports/${to}_finish_drc.rpt]
   if {$left == 0 || ($round > 1 && $left >= $before)} {
     break
   }
 }
 puts "finish: $left violations left"
+
+# Mend what the rounds leave, in windows round each marker. The second round of the
+# first build with two rounds of repair left 66, round the west through-bus fence's
+# north-west corner (run R67).
+if {$left > 0} {
+  set left [mend_route]
+  puts "finish: $left violations after mending"
+}
 
 # Fill the rows again
 filler_placement $fill_cells
@@ -48,9 +58,9 @@ global_connect
 check_placement -verbose
 
 # Write the views ahead of extraction, which drops the router's patches
-write_def $results/final.def
-write_db $results/final.odb
-write_verilog $results/final.v
+write_def $results/$to.def
+write_db $results/$to.odb
+write_verilog $results/$to.v
 
 # Count what the router's checker still finds
-drt::check_drc -output_file $results/reports/final_drc.rpt
+drt::check_drc -output_file $results/reports/${to}_drc.rpt

@@ -5,9 +5,13 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # Load the routed top at both corners
 set ::clock_tree_built 1
-load_stage_corners 5_2_route $results/5_2_route.spef
+# Stages read and written: the first round after routing, or a later round given by
+# STAGE_FROM and STAGE_TO
+set from [expr {[info exists ::env(STAGE_FROM)] ? $::env(STAGE_FROM) : "5_2_route"}]
+set to [expr {[info exists ::env(STAGE_TO)] ? $::env(STAGE_TO) : "6_1_recover"}]
+load_stage_corners $from $results/$from.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_2_route.spef
+  read_spef -corner $corner $results/$from.spef
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -108,7 +112,7 @@ set misses [find_timing_paths -path_delay max -scenes slow -sort_by_slack -slack
 set endpoints [lmap path $misses {get_property $path endpoint}]
 puts "recover: [llength $endpoints] ends miss setup at the slow corner"
 file mkdir $results/reports
-set changes [open $results/reports/recover_cells.txt w]
+set changes [open $results/reports/${to}_cells.txt w]
 set touched_nets {}
 set removed 0
 set visited 0
@@ -198,7 +202,7 @@ global_route -end_incremental
 
 # Clear a stop file left by an earlier route, then route
 file delete -force $results/stop_route
-route_until_stopped $results/reports/recover_route_drc.rpt $results/stop_route
+route_until_stopped $results/reports/${to}_route_drc.rpt $results/stop_route
 
 # Save the routed edits; the next stage routes them clean in a session of its own
-save_stage 6_1_recover
+save_stage $to
