@@ -30,12 +30,12 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TIL
   LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS))
 TOP_COMMON = flow/top/settings.tcl flow/top/load.tcl
 
-# Run one stage: $(1) script, $(2) output stage
+# Run one stage: $(1) script, $(2) output stage, $(3) settings for the script's environment
 define top_stage
 	@mkdir -p $(TOP_RESULTS)/logs
 	@echo "top: $(2)"
 	@start=$$(date +%s); \
-	$(TOP_ENV) $(LAYPNR) -exit $(1) > $(TOP_RESULTS)/logs/$(2).log 2>&1 \
+	$(TOP_ENV) $(3) $(LAYPNR) -exit $(1) > $(TOP_RESULTS)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_RESULTS)/logs/$(2).log; exit 1; }; \
 	echo "top: $(2) took $$(( $$(date +%s) - start )) s"
 endef
@@ -123,16 +123,35 @@ $(TOP_RESULTS)/6_1_recover.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_1_recover
 $(TOP_RESULTS)/6_2_eco.odb: flow/top/eco.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_1_recover.spef
 	$(call top_stage,flow/top/eco.tcl,6_2_eco)
 
-# Route the edited top clean in a session of its own, fill, and write the final views
-$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_2_eco.odb
-	$(call top_stage,flow/top/finish.tcl,6_3_finish)
+# Route the edited top clean in a session of its own and fill it
+$(TOP_RESULTS)/6_3_finish.odb $(TOP_RESULTS)/6_3_finish.def $(TOP_RESULTS)/6_3_finish.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_2_eco.odb
+	$(call top_stage,flow/top/finish.tcl,6_3_finish,STAGE_FROM=6_2_eco STAGE_TO=6_3_finish)
+
+# A second round of recovery, repair and routing on the extracted routes of the first.
+# The first round's repair timed the nets it touched on estimates, which came out up to
+# 36 ps faster than their new routes on the spine's long hops (run R64).
+$(TOP_RESULTS)/6_3_finish.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_3_finish.odb
+	$(call top_extract,6_3_finish)
+
+$(TOP_RESULTS)/6_5_recover.odb: flow/top/recover.tcl $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_3_finish.spef
+	$(call top_stage,flow/top/recover.tcl,6_5_recover,STAGE_FROM=6_3_finish STAGE_TO=6_5_recover)
+
+$(TOP_RESULTS)/6_5_recover.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_5_recover.odb
+	$(call top_extract,6_5_recover)
+
+$(TOP_RESULTS)/6_6_eco.odb: flow/top/eco.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_5_recover.spef
+	$(call top_stage,flow/top/eco.tcl,6_6_eco,STAGE_FROM=6_5_recover STAGE_TO=6_6_eco)
+
+# Route the second round's edits, fill, and write the final views
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_6_eco.odb
+	$(call top_stage,flow/top/finish.tcl,6_7_finish,STAGE_FROM=6_6_eco STAGE_TO=final)
 
 $(TOP_RESULTS)/final.spef: flow/top/extract.tcl $(TOP_RESULTS)/final.odb
 	$(call top_extract,final)
 
 # Final timing on the extracted routes
 $(TOP_RESULTS)/reports/final_report.done: flow/top/final_report.tcl $(TOP_COMMON) $(TOP_RESULTS)/final.spef
-	$(call top_stage,flow/top/final_report.tcl,6_4_report)
+	$(call top_stage,flow/top/final_report.tcl,6_8_report)
 
 # Merge the cells' and the tile's layouts into the routed DEF
 top-gds: $(TOP_RESULTS)/final.gds
