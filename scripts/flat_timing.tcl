@@ -55,7 +55,7 @@ if {$::env(FLAT_MODE) in {func capture}} {
       continue
     }
     with_output_to_variable text {report_constant [get_pins $name/SE]}
-    if {[regexp {SE\s+0\b} $text]} {
+    if {[reads_zero $text]} {
       lappend cut [get_pins $name/SI]
     } else {
       incr kept

@@ -36,3 +36,8 @@ proc ignores_si {expression} {
   }
   return 1
 }
+
+# Whether report_constant's text for a pin reads a constant 0
+proc reads_zero {text} {
+  return [regexp {^\s*\S+\s+0(\s|$)} $text]
+}
