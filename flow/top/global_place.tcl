@@ -97,8 +97,11 @@ puts "place: [dict size $port_registers] port registers, [llength $west_stage] w
 # the west stage beside the port registers and the east stage short of the east half.
 set keepout [lindex [$block getObstructions] 0]
 set keepout_box [$keepout getBBox]
-set spine_low [expr {[$keepout_box yMin] - 12 * $dbu}]
-set spine_high [expr {[$keepout_box yMax] + 12 * $dbu}]
+# The fences end 5 um beyond the keep-out's height, 10 um short of the tiles' pin edges.
+# Ending 3 um short of them, the west fence's north-west corner, below tile 4's pin
+# escapes, kept 79 router violations and 21 shorts after every router call (run R69).
+set spine_low [expr {[$keepout_box yMin] - 5 * $dbu}]
+set spine_high [expr {[$keepout_box yMax] + 5 * $dbu}]
 set die_width [[$block getDieArea] xMax]
 proc fence {name stage x1 y1 x2 y2} {
   if {[llength $stage] == 0} {
