@@ -218,6 +218,31 @@ covers it. Where the covering run does not exist yet, the row says so.
      - The column taps are held back by the interface's lag with clock pads,
        before the interface tap is padded to the columns.
      - Run R47: interface and column registers at SS and FF after the tree.
+   * - CR-4
+     - minor
+     - The plan routes the tile's signals from M1. The router then leaves
+       patches of its own on M1 at cell pins, where the deck wants each V0
+       exactly as wide as its M1 (V0.M1.AUX.3): sign-off found 2 markers in
+       its sampled windows (R54) while the router's checker found none.
+     - Signal wires start at M2; M1 keeps the rails and the cells' pins, and
+       the tile's stack still ends at M6. The floorplan check takes M1 or M2
+       as the lowest signal layer and fails on M3.
+     - Run R62 (0 router violations, 63.1% routed utilization) and the tile's
+       sign-off R65: drc clean, SIGNOFF PASS.
+   * - CR-5
+     - major
+     - The plan puts the through-bus's west stage in column 0 and its east
+       stage in column 2, so their clock paths part at the trunk's feed
+       point. The 5% derates on the parted paths, about 600 ps each at SS,
+       take about 75 ps from the 378 um hop between them, which no common
+       path gives back; R53 read this as 110 ps of skew between the column
+       trees, but the two stages clock within 20 ps of each other nominally.
+     - The east stage clocks later than the west stage by levels of strong
+       buffers in front of its clock pins, 110 ps at SS; its own outputs
+       had 240 ps to spare. A first build with weak buffers there left its
+       clock wires at 280 ps (R66).
+     - Runs R64, R66 and R67: the hop's slack and the clock slew at the
+       east stage's registers.
 
 The M7 layer runs vertically, so only M6 crosses the keep-out east to west.
 With M4 and M6 in the strips beside it, about 2,190 tracks carry about 1,400

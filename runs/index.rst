@@ -642,3 +642,183 @@ view is an estimate.
      - 
      - 
      - ``r20-b0-eco.rst``
+   * - R62
+     - tile
+     - routed, signals from M2 up
+     - +23.6
+     - 0
+     - +9.6 (FF)
+     - 
+     - 0
+     - 7,287
+     - ``r21-closure-6.rst``
+   * - R63
+     - tile
+     - sign-off whole run on R62, stopped: drc failed only on its stale pending row
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r21-closure-6.rst``
+   * - R64
+     - engine
+     - east stage lagged 110 ps (BUFx4f), interface in 5 padded taps, routed
+     - -35.8
+     - -0.88
+     - +6.9 (FF)
+     - 
+     - 0
+     - 
+     - ``r21-closure-6.rst``
+   * - R64a
+     - engine
+     - trial: R64 with one interface tap, 6 routing threads
+     - -42.9
+     - -0.45
+     - +7.1 (FF)
+     - 
+     - 1
+     - 
+     - ``r21-closure-6.rst``
+   * - R65
+     - tile
+     - sign-off whole run on R62 with --record: SIGNOFF PASS
+     - +21.1
+     - 0
+     - +9.0 (FF)
+     - 
+     - 0
+     - 7,287
+     - ``r21-closure-6.rst``
+   * - R66
+     - engine
+     - R64a with a second recovery, repair and routing round
+     - -24.5
+     - -0.62
+     - +8.1 (FF)
+     - 
+     - 1
+     - 
+     - ``r21-closure-6.rst``
+   * - R67
+     - engine
+     - R66 with BUFx12f lag buffers
+     - -16.9
+     - -0.25
+     - +8.1 (FF)
+     - 
+     - 66
+     - 15,102
+     - ``r21-closure-6.rst``
+   * - R68
+     - tile
+     - B0 ECO on R62: 103 changed, equivalence and scan pass
+     - +22.1
+     - 0
+     - +4.6 (FF, B0)
+     - 
+     - 
+     - 
+     - ``r21-closure-6.rst``
+   * - R69
+     - engine
+     - R67 with a mending step after each finishing stage
+     - -23.7
+     - -0.24
+     - +8.1 (FF)
+     - 
+     - 85
+     - 15,102
+     - ``r21-closure-6.rst``
+   * - R70
+     - engine
+     - sign-off whole run on R69 with --record, ended by the out-of-memory killer: drc and lvs fail at the fence corner
+     - -23.7
+     - 
+     - met
+     - 
+     - fail
+     - 
+     - ``r21-closure-6.rst``
+   * - R71
+     - engine
+     - flat timing on R69, scan-input cut not applied (regexp fault)
+     - -26.5
+     - 
+     - +1.4 (FF)
+     - 
+     - 
+     - 
+     - ``r21-closure-6.rst``
+   * - R72
+     - engine
+     - flat timing on R69, scan-input cut applied
+     - -26.5
+     - 
+     - +1.4 (FF)
+     - 
+     - 
+     - 
+     - ``r21-closure-6.rst``
+   * - R73
+     - engine
+     - B0 ECO on R69: 1,397 changed, one moved 16.5 um, 194 router violations
+     - -23.9
+     - -0.33
+     - +1.4 (FF, B0)
+     - 
+     - 194
+     - 
+     - ``r21-closure-6.rst``
+   * - R74
+     - engine
+     - fences 10 um from the tiles' pin edges
+     - -34.1
+     - -8.08
+     - +7.3 (FF)
+     - 
+     - 0
+     - 15,164
+     - ``r21-closure-6.rst``
+   * - R75
+     - engine
+     - B0 flat timing on R73
+     - -23.8
+     - 
+     - -4.4 (FF, B0)
+     - 
+     - 
+     - 
+     - ``r21-closure-6.rst``
+   * - R76
+     - engine
+     - scan shift simulation on R69: SCAN PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r21-closure-6.rst``
+   * - R77
+     - engine
+     - sign-off drc, lvs, routing on R74: lvs and routing pass, drc 1 marker
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - ``r21-closure-6.rst``
+   * - R78
+     - engine
+     - flat timing on R74
+     - -31.9
+     - -1.54
+     - -1.6 (FF)
+     - 
+     - 
+     - 
+     - ``r21-closure-6.rst``
