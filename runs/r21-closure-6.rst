@@ -174,7 +174,7 @@ R68: B0 ECO of the tile R62
 103 instances changed (38 added, 63 resized, 2 moved, largest move 0.054 um)
 against a budget of 2,106 (4% of 52,670); under the B0 constraints setup
 +22.1 ps at SS and hold +4.6 ps at FF with the 10 ps uncertainty; equivalence
-with the RTL (eqcheck) EQUIVALENT; scan shift through all 16 chains (8,594
+with the RTL EQUIVALENT; scan shift through all 16 chains (8,594
 flops) SCAN PASS. No whole B0 sign-off run was made.
 
 R70: the sign-off command's whole run on the top R69
