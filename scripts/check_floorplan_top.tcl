@@ -178,7 +178,9 @@ set min_layer none
 set max_layer none
 regexp {\nset min_routing_layer (\S+)} $text -> min_layer
 regexp {\nset max_routing_layer (\S+)} $text -> max_layer
-check routing_layers [expr {$min_layer eq "M1" && $max_layer eq "M7"}] "$min_layer to $max_layer (target M1 to M7)"
+# Signal wires start at M2 (M1 holds the rails and the cells' pins) or at M1, and end at
+# M7 below the SoC's M8 and M9
+check routing_layers [expr {$min_layer in {M1 M2} && $max_layer eq "M7"}] "$min_layer to $max_layer (target M1 or M2 to M7)"
 
 # Scan chains, traced back from each scan output
 proc driver_of {net} {

@@ -75,7 +75,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $data_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: scan enable network of [llength $enable_cells] cells repaired on its routes"
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
   -skip_cell_moves -skip_placing_again -skip_last_gasp
 unset_dont_use $hold_cells
 

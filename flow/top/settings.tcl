@@ -42,8 +42,11 @@ set tile_halo 1.080
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Routing
-set min_routing_layer M1
+# Routing: signal wires from M2 up, as in the tile, so the router leaves no patches of
+# its own on M1, where the deck wants each V0 as wide as its M1 (V0.M1.AUX.3: one marker
+# on run R74, sign-off run R77). With the same clock tree, M2 up also left no slew miss
+# where routing from M1 left 25 (runs R79, R80).
+set min_routing_layer M2
 set max_routing_layer M7
 
 # Power grid
@@ -74,9 +77,15 @@ set clock_wire_layers {M4 M5}
 set clock_sink_slew 50
 set clock_skew_limit 25
 set trunk_cell BUFx12f_ASAP7_75t_R
-# A trunk hop costs mostly its buffer's own delay (35 of 43 ps at 90 um, run R19),
-# so the hops are long
-set trunk_spacing 150.0
+# Trunk hops of 100 um. At 150 um the routed hops reached their buffers at up to 87 ps
+# of slew at SS against the clock nets' 60 ps, and their wires made the interface
+# branch, two hops beyond column 0, slow at FF against the cells that pad the other
+# taps: the AXI input registers clocked 23 ps after the registers' mean at FF and at it
+# at SS, so hold cells for FF took their setup at SS (run R74: -34.1 ps, TNS -8.1 ns).
+# At 100 um the routed top met the clock slew limit, the AXI registers came within 11 ps
+# of the mean at both corners, and setup before recovery went from -166.7 to -122.8 ps,
+# TNS from -127.8 to -60.5 ns (run R80).
+set trunk_spacing 100.0
 set trunk_layers M6-M7
 set clock_pad_cell BUFx2_ASAP7_75t_R
 set clock_tap_window 10
@@ -103,6 +112,11 @@ set static_spacing 150.0
 set data_slew_margin 30
 set setup_margin 5
 set hold_margin 8
+# Setup margin of the repair on extracted routes. The repair times the nets that it
+# touches on estimates, and their new routes came out slower: the worst end read -0.1 ps
+# after the first round's repair and -36.1 ps routed, and 0.3 and -24.4 ps in the second
+# round (run R80), so the repair leaves this much in hand.
+set eco_setup_margin 25
 
 # Global route
 # Cells are kept this far from the keep-out
