@@ -42,6 +42,14 @@ foreach port [get_ports -filter "direction == input"] {
   puts "eco: $name buffered at its port"
 }
 
+# Price the wires of the nets that repair touches 25% above the platform's signal wire.
+# At its own price, the second round's repair read the worst end at -2.2 ps and its new
+# routes gave -34.0 ps, with 19 slew misses left (run R82); at 1.25 times, -4.9 and
+# -23.5 ps, with 2 slew misses (run R83). The nets it does not touch keep their
+# extracted parasitics.
+set eco_wire_scale 1.25
+set_wire_rc -signal -resistance [expr {3.23151E-02 * $eco_wire_scale}] \
+  -capacitance [expr {1.73323E-01 * $eco_wire_scale}]
 set hold_cells [get_lib_cells */HB*]
 set_dont_use $hold_cells
 repair_design
