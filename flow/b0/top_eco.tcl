@@ -69,6 +69,25 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_siz
 unset_dont_use $hold_cells
 release_clock_network $held
 
+# Repair puts a resized cell where its new width fits: at the west edge it moved a
+# buffer sized up from BUFx6f to BUFx12f by 5.9 um (run R86). Such a cell takes back
+# its A0 master and place.
+set restored 0
+dict for {name note} $notes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign $note master x y
+  lassign [$inst getOrigin] new_x new_y
+  if {hypot($new_x - $x, $new_y - $y) / double([$block getDbUnitsPerMicron]) > $max_move} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrigin $x $y
+    incr restored
+  }
+}
+puts "eco: $restored cells moved over $max_move um by repair take back their A0 master and place"
+
 # List the changes
 set changed [changed_cells $block $notes]
 puts "eco: [llength $changed] cells new or resized"
@@ -76,8 +95,10 @@ write_changes $results/reports/eco_cells.txt $changed $notes
 report_eco_figures eco_estimate
 
 # Legalize the changed cells and take up their nets' wires. The finishing stage routes
-# them in a session of its own.
-legalize_changed $block $changed $max_move
+# them in a session of its own. The placer bounds a move in x and in y alike: whole
+# microns whose diagonal stays within the limit (4 and 2 um: 4.5 um) keep each move
+# of the legalization within it.
+legalize_changed $block $changed [list [expr {int(0.8 * $max_move)}] [expr {int(0.4 * $max_move)}]]
 take_up_wires $changed $notes
 global_route -end_incremental
 
