@@ -24,6 +24,14 @@ cycles after ``rst_n`` rises, while the reset travels to the tiles.
 
 Hold ``test_mode`` and ``scan_en`` at 0 in use.
 
+The clock tree inside the engine is built and balanced by the engine. On the
+routed A0 layout (run R84, the flow's report on its extraction) ``clk``
+reaches the tiles' clock pins at 403 to 428 ps at SS and 227 to 250 ps at FF,
+and the top's registers at 678 ps on average at SS (648 to 808 ps) and 402 ps
+at FF. The SoC's clock source sees one BUFx12f input on ``clk``; the latency
+it must allow for at the engine's ports is the registers' mean, from which
+the port budgets below count.
+
 Timing at the ports
 -------------------
 
@@ -125,3 +133,22 @@ The tile's Liberty views are each written in a session with that corner alone
 and from constraints without a driving cell, so the views carry no driver
 delay. The SRAM model has only a typical view, so every timing figure through
 an SRAM is an estimate with a 10% derate.
+
+Open misses
+-----------
+
+What the engine does not yet meet, as of run R84 and its sign-off run R85
+(each stands with its cause in the project's list of open items):
+
+* A0 setup at SS: -30.0 ps in the flow's report (TNS 0.24 ns, about 20
+  ends), at candidate stream inputs behind a shared slot select, at AXI read
+  data inputs and at two configuration inputs of tile 4. Flat timing across
+  the eight tiles gives the same setup figure and -1.2 ps of hold at FF at two
+  AXI read data inputs (run R88).
+* A0 data slew: 8 pins over 120 ps at SS in the flow's report, on repeaters of
+  long spine nets.
+* B0 (run R87): setup -52.4 ps at SS, 80 data pins over 80 ps, -0.9 ps of hold
+  at three shift paths at FF, and 3,483 changed instances against the tile's
+  budget of 2,106; flat timing of B0 gives -4.0 ps of hold at FF at AXI read
+  data inputs (run R89). Its equivalence, scan shift and sign-off were not run.
+

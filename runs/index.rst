@@ -822,3 +822,123 @@ view is an estimate.
      - 
      - 
      - ``r21-closure-6.rst``
+   * - R79
+     - engine
+     - routed, trunk hops 100 um, signals from M1 (trial from R74's placement)
+     - -7.6
+     - -0.018
+     - +8.0 (FF)
+     - 
+     - 0
+     - 15,050
+     - ``r22-closure-7.rst``
+   * - R80
+     - engine
+     - routed, trunk hops 100 um, signals from M2 (trial)
+     - -24.4
+     - -0.196
+     - +8.0 (FF)
+     - 
+     - 0
+     - 15,171
+     - ``r22-closure-7.rst``
+   * - R81
+     - engine
+     - R80 with a 25 ps margin in the repair on routes (trial)
+     - -21.7
+     - -0.115
+     - +8.0 (FF)
+     - 
+     - 0
+     - 15,207
+     - ``r22-closure-7.rst``
+   * - R82
+     - engine
+     - routed, flow as committed in 1d4ba5b
+     - -34.0
+     - -0.164
+     - +6.0 (FF)
+     - 
+     - 0
+     - 15,323
+     - ``r22-closure-7.rst``
+   * - R83
+     - engine
+     - R82's second round with touched nets priced 1.25 times (trial)
+     - -23.5
+     - -0.190
+     - +7.4 (FF)
+     - 
+     - 0
+     - 15,319
+     - ``r22-closure-7.rst``
+   * - R84
+     - engine
+     - routed, flow as committed (touched nets priced 1.25 times)
+     - -30.0
+     - -0.235
+     - +7.4 (FF)
+     - 
+     - 0
+     - 15,321
+     - ``r22-closure-7.rst``
+   * - R85
+     - engine
+     - sign-off whole run on R84, --record: SIGNOFF OPEN (slack, electrical open)
+     - -29.5
+     - -0.248
+     - +7.3 (FF)
+     - 
+     - 0
+     - 15,321
+     - ``r22-closure-7.rst``
+   * - R86
+     - engine
+     - B0 ECO on R84: one move 5.9 um
+     - -59.6
+     - -0.377
+     - +2.5 (FF)
+     - 
+     - 0
+     - 
+     - ``r22-closure-7.rst``
+   * - R87
+     - engine
+     - B0 ECO on R84, moves within 5 um
+     - -52.4
+     - -0.355
+     - +2.5 (FF)
+     - 
+     - 0
+     - 
+     - ``r22-closure-7.rst``
+   * - R88
+     - engine
+     - flat timing on R84
+     - -30.0
+     - -0.19
+     - -1.2 (FF)
+     - 
+     - 
+     - 
+     - ``r22-closure-7.rst``
+   * - R89
+     - engine
+     - B0 flat timing on R87
+     - -60.7
+     - -0.79
+     - -4.0 (FF)
+     - 
+     - 
+     - 
+     - ``r22-closure-7.rst``
+   * - R90
+     - engine
+     - scan shift simulation on R84: SCAN PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r22-closure-7.rst``
