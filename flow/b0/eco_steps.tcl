@@ -163,3 +163,82 @@ proc repair_scan_enable {slew_margin} {
   set_dont_touch [get_nets $nets]
   puts "eco: scan enable network of [llength $cells] cells repaired"
 }
+
+# Setup slack at the slow corner of every end under a limit, by end
+proc setup_slacks {limit} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $limit] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# Ends that the edits left under zero and under their A0 slack
+proc degraded_ends {a0_slacks} {
+  set ends {}
+  dict for {end slack} [setup_slacks 0] {
+    set before [expr {[dict exists $a0_slacks $end] ? [dict get $a0_slacks $end] : 1e9}]
+    if {$slack < min($before, 0.0) - 0.5} {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
+# Hold every cell and net off the worst paths into the given ends, so that a repair
+# works on those paths alone. What was held before stays held after the release.
+proc hold_off_paths {block ends} {
+  set free [dict create]
+  foreach end $ends {
+    set object [get_pins -quiet $end]
+    if {$object eq ""} {
+      set object [get_ports $end]
+    }
+    foreach path [find_timing_paths -path_delay max -scenes slow -to $object] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        dict set free [$inst getId] 1
+      }
+    }
+  }
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free [$inst getId]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend insts $inst
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set on_path 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $free [[$iterm getInst] getId]]} {
+        set on_path 1
+        break
+      }
+    }
+    if {!$on_path} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  puts "eco: [dict size $free] cells on the paths into [llength $ends] ends left free"
+  return [list $insts $nets]
+}
+
+proc release_held {held} {
+  foreach inst [lindex $held 0] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [lindex $held 1] {
+    $net setDoNotTouch 0
+  }
+}

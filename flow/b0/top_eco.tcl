@@ -30,7 +30,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 report_eco_figures eco_before
 
-# Note the A0 cells and keep the clock network as built
+# Note the A0 cells, the ends near or under zero and keep the clock network as built
+set a0_slacks [setup_slacks 100]
 remove_fillers
 set notes [note_cells $block]
 set held [hold_clock_network $block]
@@ -47,13 +48,28 @@ repair_design -slew_margin $eco_slew_margin
 # Repair the scan enable network
 repair_scan_enable $eco_slew_margin
 unset_dont_use $small_buffers
+puts "eco: [llength [changed_cells $block $notes]] cells new or resized after the slew repair"
 
-# Repair setup at the slow corner on the cells in place. Threshold swaps are left out,
-# because the global router takes up the wires of every cell whose master changes, and
-# 5,551 swaps in one trial left 6,535 violations that the router could not clear.
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_size_down \
-  -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_vt_swap
+# Repair setup at the slow corner on the cells in place, on the paths into the ends
+# that the edits left under their A0 slack alone. Free to work on every end, the
+# repair also worked on the A0 top's own misses and changed 2,156 more cells than the
+# slew repair (run R99). Threshold swaps are left out, because the global router takes
+# up the wires of every cell whose master changes, and 5,551 swaps in one trial left
+# 6,535 violations that the router could not clear.
+proc repair_degraded_setup {block a0_slacks} {
+  set ends [degraded_ends $a0_slacks]
+  puts "eco: [llength $ends] ends under zero and under their A0 setup slack"
+  if {[llength $ends] == 0} {
+    return
+  }
+  set held [hold_off_paths $block $ends]
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_vt_swap
+  release_held $held
+}
+repair_degraded_setup $block $a0_slacks
 unset_dont_use $hold_cells
+puts "eco: [llength [changed_cells $block $notes]] cells new or resized after the setup repair"
 
 # Repair hold at the ends that miss, with scan_en free so that shift paths count too.
 # Hold goes first where an end has too little setup slack for both, as in the A0
@@ -61,11 +77,11 @@ unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $top_hold_margin -hold_missed_only -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
+puts "eco: [llength [changed_cells $block $notes]] cells new or resized after the hold repair"
 
 # Take back at the slow corner what the hold cells took
 set_dont_use $hold_cells
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_size_down \
-  -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_vt_swap
+repair_degraded_setup $block $a0_slacks
 unset_dont_use $hold_cells
 release_clock_network $held
 
