@@ -134,21 +134,37 @@ and from constraints without a driving cell, so the views carry no driver
 delay. The SRAM model has only a typical view, so every timing figure through
 an SRAM is an estimate with a 10% derate.
 
+Revisions
+---------
+
+A0 is the layout that the flow builds. B0 is a timing-only ECO on the routed
+A0 tile and top for the fast-corner correlation and the revised transition
+limit: it is timed with 10 ps of hold uncertainty and an 80 ps limit on data
+transitions, and it adds, resizes or moves standard cells (103 instances in
+the tile, 1,787 at the top, none moved more than 5 um) and reroutes their
+nets. The outlines, pins, SRAMs, power grid and clock tree are those of A0,
+the B0 tile's abstract equals the A0 tile's, and both netlists are equivalent
+to the same RTL. A chip built around A0 therefore takes B0 without a change
+to its floorplan or routing; only the timing views, netlists, SPEF and GDS
+are replaced.
+
 Open misses
 -----------
 
-What the engine does not yet meet, as of run R84 and its sign-off run R85
-(each stands with its cause in the project's list of open items):
+What the engine does not yet meet, as of run R84 (built again as R91) and its
+sign-off run R85 (each stands with its cause in the project's list of open
+items):
 
-* A0 setup at SS: -30.0 ps in the flow's report (TNS 0.24 ns, about 20
-  ends), at candidate stream inputs behind a shared slot select, at AXI read
-  data inputs and at two configuration inputs of tile 4. Flat timing across
-  the eight tiles gives the same setup figure and -1.2 ps of hold at FF at two
-  AXI read data inputs (run R88).
+* A0 setup at SS: -30.0 ps in the flow's report (TNS 0.24 ns, 27 ends), at
+  the candidate stream's output register, placed 370 um from the muxes of
+  its slot select, at AXI read data inputs and at two configuration inputs of
+  tile 4. Flat timing across the eight tiles gives the same setup figure and
+  -1.2 ps of hold at FF at two AXI read data inputs (run R88).
 * A0 data slew: 8 pins over 120 ps at SS in the flow's report, on repeaters of
   long spine nets.
-* B0 (run R87): setup -52.4 ps at SS, 80 data pins over 80 ps, -0.9 ps of hold
-  at three shift paths at FF, and 3,483 changed instances against the tile's
-  budget of 2,106; flat timing of B0 gives -4.0 ps of hold at FF at AXI read
-  data inputs (run R89). Its equivalence, scan shift and sign-off were not run.
-
+* B0 (run R100): setup -24.7 ps at SS (26 ends, the A0 top's own misses),
+  -1.5 ps of hold at FF in scan shift at 8 AXI read data registers, and 72
+  data pins over 80 ps; the ECO changes 1,787 instances, within the tile's
+  budget of 2,106, and its netlist is equivalent to the RTL. Flat timing of
+  B0 gives -46.3 ps of setup at SS and -4.0 ps of hold at FF at AXI read data
+  inputs (run R102).

@@ -942,3 +942,123 @@ view is an estimate.
      - 
      - 
      - ``r22-closure-7.rst``
+   * - R91
+     - engine
+     - routed, flow as committed, rebuilt from an empty build folder (equal to R84)
+     - -30.0
+     - -0.235
+     - +7.4 (FF)
+     - 
+     - 0
+     - 15,321
+     - ``r23-closure-8.rst``
+   * - R92
+     - engine
+     - routed trial: through-bus stages by the spine's register names
+     - -29.5
+     - -1.86
+     - +8.9 (FF)
+     - 
+     - 
+     - 14,867
+     - ``r23-closure-8.rst``
+   * - R93
+     - engine
+     - placement trial: R92 and every column tap fenced (stopped)
+     - -171.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R94
+     - engine
+     - placement trial: R92 and the control taps fenced (stopped)
+     - -171.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R95
+     - engine
+     - routed trial: candidate buffer and output register in the west fence (stopped after one round)
+     - -78.3
+     - -5.24
+     - 
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R96
+     - engine
+     - routed trial: candidate output register in the west fence (stopped)
+     - -151.8
+     - -124.5
+     - 
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R97
+     - engine
+     - routed trial: east fence by register names, output register free (stopped after one round's estimate)
+     - -59.8
+     - -9.86
+     - 
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R98
+     - tile
+     - sign-off whole run on the rebuild: SIGNOFF PASS
+     - +21.1
+     - 0
+     - +9.0 (FF)
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R99
+     - engine
+     - B0 ECO as committed before, on R91 (equal to R87)
+     - -52.4
+     - -0.355
+     - +2.5 (FF, B0)
+     - 
+     - 0
+     - 
+     - ``r23-closure-8.rst``
+   * - R100
+     - engine
+     - B0 ECO, setup repair held to the ends it degrades: 1,787 changed
+     - -24.7
+     - -0.184
+     - +2.5 (FF, B0)
+     - 
+     - 0
+     - 15,433
+     - ``r23-closure-8.rst``
+   * - R101
+     - tile
+     - B0 sign-off whole run, --record: SIGNOFF PASS
+     - +20.9
+     - 0
+     - +5.9 (FF, B0)
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R102
+     - engine
+     - B0 checks on R100: changes, cell mix, equivalence, flat timing, scan
+     - -46.3 (flat)
+     - -0.28
+     - -4.0 (FF, flat)
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``

@@ -28,3 +28,17 @@ kva_tile,setup_slack_ns,0.021087
 kva_tile,synth_cells,35702
 kva_tile,timed_endpoints,55926
 kva_tile,wire_length_um,370511
+kva_tile_b0,bench_candidates_per_kcycle,1.949
+kva_tile_b0,bench_cycles,40685
+kva_tile_b0,cell_area_um2,7289.64
+kva_tile_b0,core_area_um2,22781.7
+kva_tile_b0,die_area_um2,24270.5
+kva_tile_b0,excepted_endpoints,0
+kva_tile_b0,exceptions,6
+kva_tile_b0,hold_slack_ns,0.005853
+kva_tile_b0,period_ns,0.68
+kva_tile_b0,power_mw,49.4198
+kva_tile_b0,setup_slack_ns,0.020893
+kva_tile_b0,synth_cells,35702
+kva_tile_b0,timed_endpoints,55926
+kva_tile_b0,wire_length_um,370592
