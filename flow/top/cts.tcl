@@ -527,6 +527,58 @@ if {[$block findRegion spine_east] ne "NULL" && [$block findRegion spine_west] n
   }
 }
 
+# Clock the candidate stream's output registers later again, by levels of the lag buffer
+# in front of their clock pins on each net that reaches them, until each is the given
+# time behind where the tree put it
+set cand_registers {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match $cand_output_registers $name] && [$inst findITerm CLK] ne "NULL"} {
+    lappend cand_registers $inst
+  }
+}
+proc least_lag {registers start} {
+  set least 1e9
+  foreach inst $registers {
+    set name [string map {\\ {}} [$inst getName]]
+    set lag [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - [dict get $start $name]}]
+    set least [expr {min($least, $lag)}]
+  }
+  return $least
+}
+set cand_start [dict create]
+foreach inst $cand_registers {
+  set name [string map {\\ {}} [$inst getName]]
+  dict set cand_start $name [get_property [get_pins $name/CLK] arrival_max_rise]
+}
+set cand_levels 0
+while {[llength $cand_registers] > 0 && [least_lag $cand_registers $cand_start] < $cand_output_lag && $cand_levels < 4} {
+  set register_pins [dict create]
+  foreach inst $cand_registers {
+    set clk [$inst findITerm CLK]
+    dict lappend register_pins [[$clk getNet] getName] $clk
+  }
+  dict for {net_name iterms} $register_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $iterms]
+    set pins [get_pins [lmap iterm $iterms {string cat [string map {\\ {}} [[$iterm getInst] getName]] /CLK}]]
+    set lag [insert_buffer -buffer_cell $spine_lag_cell -load_pins $pins \
+      -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
+      -buffer_name cand_lag -net_name cand_lag]
+    lappend pad_cells [get_full_name $lag]
+  }
+  estimate_parasitics -placement
+  incr cand_levels
+  puts [format "cts: candidate output registers level %d, %d buffers, each at least %.1f ps later" \
+    $cand_levels [dict size $register_pins] [least_lag $cand_registers $cand_start]]
+}
+
 # Repeat clock wires whose far end is slow, such as branches led round the keep-out
 set clock_pins [concat [get_pins clkbuf_*/A] [all_registers -clock_pins]]
 set repeated 0

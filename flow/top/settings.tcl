@@ -96,6 +96,13 @@ set clock_repeat_slew 55
 # repeaters on them, up to 280 ps at their inputs (run R66).
 set spine_east_lag 110
 set spine_lag_cell BUFx12f_ASAP7_75t_R
+# The candidate stream's output registers clock this much later again at the slow corner.
+# They capture from the slot select's muxes beside the two-slot buffer in the west, on a
+# wire of about 370 um to the east fence, and missed setup by up to 30.0 ps, while their
+# own outputs reached the spine's candidate west register with 242 ps to spare and their
+# inputs met hold at FF with 92 ps (run R91).
+set cand_output_lag 40
+set cand_output_registers {u_cand_in.bus_*}
 # Taps that share the interface region's height, and their repeaters' spacing. Five
 # taps, each padded to the latest, brought the AXI input registers 3.5 ps before the
 # registers' mean at FF after the tree (one tap: 6.0 ps after it), yet once routed the
