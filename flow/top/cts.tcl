@@ -236,10 +236,25 @@ proc tap_of {x} {
   }
   return [expr {$x < [lindex $::column_span 0 0] ? 0 : $::columns - 1}]
 }
+# A column's control and candidate tap hangs on that column's tap wherever it stands, so
+# that its clock path and its tiles' share the trunk. Hung by position, column 0's tap,
+# placed a column east, took column 1's clock: its paths into tile 0 parted from the
+# tile's clock at the west arm's first hop, and missed setup by up to 10.5 ps, where
+# the common path gave back 25.8 ps (run R110).
+proc served_column {inst} {
+  if {[regexp {g_control_tap\\?\[(\d+)\\?\]\.} [$inst getName] -> column]} {
+    return $column
+  }
+  return ""
+}
 set tap_sinks {}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set tap [tap_of [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  set served [served_column [$iterm getInst]]
+  if {$served ne "" && $served in $columns_by_service} {
+    set tap $served
+  }
   if {$tap eq "interface" && [llength $interface_tap_nets] > 0} {
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set nearest 0

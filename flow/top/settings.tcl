@@ -103,6 +103,12 @@ set spine_lag_cell BUFx12f_ASAP7_75t_R
 # inputs met hold at FF with 92 ps (run R91).
 set cand_output_lag 40
 set cand_output_registers {u_cand_in.bus_*}
+# Columns whose control and candidate tap hangs on the column's own clock tap wherever
+# the placement put it. Column 3's tap stands a column west of its tiles and met setup
+# into them by 40 ps on column 2's clock; on its own clock, the hold cells at its inputs
+# went from 63 to 439, and with column 0's the top's hold-cell share rose from 6.4% to
+# 7.4% (run R111).
+set columns_by_service {0}
 # Taps that share the interface region's height, and their repeaters' spacing. Five
 # taps, each padded to the latest, brought the AXI input registers 3.5 ps before the
 # registers' mean at FF after the tree (one tap: 6.0 ps after it), yet once routed the
