@@ -39,6 +39,14 @@ global_route -start_incremental
 
 # Repair data-net slew. The smallest buffers are kept out, because chains of them on
 # the long stream nets cost up to 150 ps of setup at 80 ps.
+# Price the wires of the nets that the ECO touches 25% above the platform's signal wire,
+# as the A0 top's ECO does. At the platform's price, the ECO read -8.1 ps at SS on its
+# estimate and its new routes gave -27.8 ps, at a configuration input of tile 4 whose
+# net the slew repair had rebuffered (run R116). The nets it does not touch keep their
+# extracted parasitics.
+set b0_wire_scale 1.25
+set_wire_rc -signal -resistance [expr {3.23151E-02 * $b0_wire_scale}] \
+  -capacitance [expr {1.73323E-01 * $b0_wire_scale}]
 set hold_cells [get_lib_cells */HB*]
 set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_*}]
 set_dont_use $hold_cells
