@@ -25,9 +25,10 @@ cycles after ``rst_n`` rises, while the reset travels to the tiles.
 Hold ``test_mode`` and ``scan_en`` at 0 in use.
 
 The clock tree inside the engine is built and balanced by the engine. On the
-routed A0 layout (run R84, the flow's report on its extraction) ``clk``
-reaches the tiles' clock pins at 403 to 428 ps at SS and 227 to 250 ps at FF,
-and the top's registers at 678 ps on average at SS (648 to 808 ps) and 402 ps
+routed A0 layout (run R114, the flow's report on its extraction) ``clk``
+reaches the tiles' clock pins at 404 to 424 ps at SS and 226 to 244 ps at FF,
+and the top's registers at 675 ps on average at SS (648 to 839 ps from the
+1st to the 99th percentile) and 401 ps
 at FF. The SoC's clock source sees one BUFx12f input on ``clk``; the latency
 it must allow for at the engine's ports is the registers' mean, from which
 the port budgets below count.
@@ -151,20 +152,17 @@ are replaced.
 Open misses
 -----------
 
-What the engine does not yet meet, as of run R84 (built again as R91) and its
-sign-off run R85 (each stands with its cause in the project's list of open
-items):
+What the engine does not yet meet, as of run R114 and its release run R115
+(each stands with its cause in the project's list of open items):
 
-* A0 setup at SS: -30.0 ps in the flow's report (TNS 0.24 ns, 27 ends), at
-  the candidate stream's output register, placed 370 um from the muxes of
-  its slot select, at AXI read data inputs and at two configuration inputs of
-  tile 4. Flat timing across the eight tiles gives the same setup figure and
-  -1.2 ps of hold at FF at two AXI read data inputs (run R88).
-* A0 data slew: 8 pins over 120 ps at SS in the flow's report, on repeaters of
-  long spine nets.
-* B0 (run R100): setup -24.7 ps at SS (26 ends, the A0 top's own misses),
-  -1.5 ps of hold at FF in scan shift at 8 AXI read data registers, and 72
-  data pins over 80 ps; the ECO changes 1,787 instances, within the tile's
-  budget of 2,106, and its netlist is equivalent to the RTL. Flat timing of
-  B0 gives -46.3 ps of setup at SS and -4.0 ps of hold at FF at AXI read data
-  inputs (run R102).
+* A0 setup at SS: -8.0 ps in sign-off (TNS 0.033 ns, 9 ends), all at AXI read
+  data inputs, whose registers need hold cells at FF that cost setup at SS.
+  Flat timing across the eight tiles gives -19.1 ps of
+  setup at SS, and hold is met at every corner (+0.8 ps at FF).
+* A0 data slew: one pin over 120 ps in every mode (141.5 ps at SS), a
+  repeater on a long spine net.
+* B0 (run R117): setup -15.1 ps at SS (18 ends), 59 data pins over 80 ps;
+  hold met with the 10 ps uncertainty; the ECO changes 1,032 instances,
+  within the tile's budget of 2,106, and its netlist is equivalent to the
+  RTL. Flat timing of B0 gives -18.2 ps of setup at SS and -3.1 ps of hold at
+  FF.

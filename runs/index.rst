@@ -1062,3 +1062,153 @@ view is an estimate.
      - 
      - 
      - ``r23-closure-8.rst``
+   * - R103
+     - engine
+     - B0 top release run on R100, stopped after 20 checks: slack and electrical fail
+     - -24.7
+     - -0.184
+     - 
+     - 
+     - 0
+     - 
+     - ``r23-closure-8.rst``
+   * - R104
+     - engine
+     - B0 top trial: slew margin 20% (6,296 changes; stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R105
+     - engine
+     - B0 top trial: hold repair under the shift constraints (nothing to repair; stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r23-closure-8.rst``
+   * - R106
+     - tile
+     - release run: SIGNOFF PASS
+     - +21.1
+     - 0
+     - +9.0 (FF)
+     - 
+     - 
+     - 
+     - ``r24-closure-9.rst``
+   * - R107
+     - tile
+     - B0 release run: SIGNOFF PASS
+     - +20.9
+     - 0
+     - +5.9 (FF, B0)
+     - 
+     - 
+     - 
+     - ``r24-closure-9.rst``
+   * - R108
+     - engine
+     - flow of ff40a36 rebuilt on this machine (equal to R91)
+     - -30.0
+     - -0.235
+     - +7.4 (FF)
+     - 
+     - 0
+     - 15,321
+     - ``r24-closure-9.rst``
+   * - R109
+     - engine
+     - trial: candidate output registers 43 ps later, third recovery (removed nothing)
+     - -10.5
+     - -0.076
+     - +8.0 (FF)
+     - 
+     - 0
+     - 15,208
+     - ``r24-closure-9.rst``
+   * - R110
+     - engine
+     - candidate output registers 43 ps later (abb62ab)
+     - -10.5
+     - -0.076
+     - +8.0 (FF)
+     - 
+     - 0
+     - 15,208
+     - ``r24-closure-9.rst``
+   * - R111
+     - engine
+     - trial: column 0 and 3 taps on their own column's clock (hold cells 7.4%)
+     - -6.8
+     - -0.007
+     - +7.8 (FF)
+     - 
+     - 0
+     - 15,350
+     - ``r24-closure-9.rst``
+   * - R112
+     - engine
+     - trial: column 0's tap on column 0's clock
+     - -8.1
+     - -0.034
+     - +8.1 (FF)
+     - 
+     - 0
+     - 15,313
+     - ``r24-closure-9.rst``
+   * - R113
+     - engine
+     - trial: R112 and a third recovery (2 cells resized)
+     - -8.1
+     - -0.028
+     - +8.1 (FF)
+     - 
+     - 0
+     - 15,313
+     - ``r24-closure-9.rst``
+   * - R114
+     - engine
+     - column 0's tap on column 0's clock (57f0404)
+     - -8.1
+     - -0.034
+     - +8.1 (FF)
+     - 
+     - 0
+     - 15,313
+     - ``r24-closure-9.rst``
+   * - R115
+     - engine
+     - release run on R114: SIGNOFF FAIL, slack -8.0 ps (9 ends), 1 slew pin, record
+     - -8.0
+     - -0.033
+     - +8.1 (FF)
+     - 
+     - 
+     - 
+     - ``r24-closure-9.rst``
+   * - R116
+     - engine
+     - B0 ECO as committed before, on R114: 1,027 cells new or resized
+     - -27.8
+     - -0.103
+     - +2.3 (FF, B0)
+     - 
+     - 0
+     - 
+     - ``r24-closure-9.rst``
+   * - R117
+     - engine
+     - B0 ECO with touched nets priced 25% up (6a9b593): 1,032 changed
+     - -15.1
+     - -0.083
+     - +0.9 (FF, B0, shift)
+     - 
+     - 0
+     - 15,366
+     - ``r24-closure-9.rst``

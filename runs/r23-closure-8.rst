@@ -187,3 +187,69 @@ B0 checks on R100 (R102)
   from column 0's candidate tap into tile 0's input stage (-24.6 ps); paths
   inside a tile were not listed among them, and the full list of ends was not
   read;
+* scan shift through the B0 tile and the B0 engine with all eight B0 tiles::
+
+      SCAN PASS 16 chains, 8594 flops
+      scan: chain 15 shifts through 5557 flops (top 1261, then 537 in each tile), inverted
+      SCAN PASS 16 chains, 89048 flops and 2 lockup latches
+
+A wider slew margin in the B0 top (R104, stopped)
+-------------------------------------------------
+
+Of R100's 72 data pins over 80 ps, most are on nets that the ECO rerouted and
+that came out longer than the repair's estimate (20 misses on the estimate,
+72 routed). A trial in a copy of the repository raised the top's slew margin
+from 10% to 20%: the slew repair alone then changed 4,891 cells (R100: 1,236)
+and the ECO 6,296, three times the budget, for 19 misses on the estimate. It
+was stopped before routing; the margin stays at 10%.
+
+Hold in scan shift in the B0 top (R105, stopped)
+------------------------------------------------
+
+The ECO repairs hold under the functional constraints, and R100's 8 shift
+misses are at AXI read data registers, whose port budget in shift counts from
+the shift mode's mean clock arrival. A trial in a copy read the B0 shift
+constraints over the functional ones at the end of the ECO session and
+repaired hold again: the repair found no end to mend (1,763 cells before and
+after), so the shift misses do not show under constraints read that way. It
+was stopped before routing. A stage of its own on the shift constraints
+alone, after the functional ECO and before routing, is the next step.
+
+Release run of the B0 top (R103)
+--------------------------------
+
+The sign-off command's ``--release`` run, in which nothing may be open, was
+made on the B0 top; the tiles' release runs, started after it, were cut off
+with the machine and were made again in the next record (R106, R107).
+
+R103, ``kva_engine_b0`` with ``--release`` on R100 and the B0 tile, at 8
+jobs. A first start was stopped after 12 minutes, because the B0 top's GDS had
+not been written when it began; the run below started after it was. It was stopped after
+5,503 s, with 20 of its checks ended, so that the tiles' release runs could
+be made before the landing; ir, power, exceptions, clocks, constrained, sdc,
+routing, macros, levels and goals had not ended and are not judged here::
+
+    PASS  frozen       6 of 6 items passed, 714 s
+    PASS  lvs          7 of 7 items passed, 2842 s
+    PASS  drc          3 of 3 items passed, 4518 s
+    FAIL  electrical   19 of 28 items passed, 5318 s
+            fail slew/func/SS: 72 pins over; worst load_slew69721/A 0.1722 ns (at most 0.08), ...
+            fail slew/func/TT: 23 pins over; ...
+            fail slew/func/FF: 17 pins over; ...
+    FAIL  slack        52 of 54 items passed, 5321 s
+            fail setup/func/SS: -0.024716 ns (at least 0), u_fetch_spine.g_control_tap[0].u_cand_tap.q[240]$_DFF_P_/QN
+              to gen_tile[0].u_tile/cand_data[240]; 28 of 45252 endpoints miss, by 0.2032 ns in all
+            fail setup/capture/SS: the same
+    PASS  grid         7 of 7 items passed, 5503 s
+
+Passed besides: lock, size, structure, design, bench, equiv, coverage, rtl,
+placement, gatesim, crossings, mutants, parasitics and corners. What it found
+open is the B0 top's setup at SS (-24.7 ps, 28 ends) and its data slew
+(72 pins over 80 ps at SS, 23 at TT, 17 at FF) in every mode; hold passed in
+every mode and corner. In shift at FF the AXI register that the flow's own
+report reads at -1.5 ps (``u_axi_reader.beat_data[253]``) reads +3.4 ps in
+the command's timing (its ``timing/shift/FF/hold.rpt``), on the command's
+own extraction. The A0 top's release run was not made on this layout: its
+whole run takes over three hours here, and its whole run R85 on the same
+layout found slack and electrical open, which a release does not accept. It
+was made on the next top (next record).
