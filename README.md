@@ -92,7 +92,7 @@ freeze; the self-checking bench, its mutants and coverage; synthesis of both
 levels; floorplan, power grid, scan, placement, clock tree, routing and GDS of
 both levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS with their
 records); the top's drc, lvs, equivalence, placement, grid, power and corners
-in sign-off (R85); the tile's outline and utilization; the cell mix and B0
+in sign-off (R85, and again in the release run R115); the tile's outline and utilization; the cell mix and B0
 exposure of both levels; the throughput goal at one lane; the B0 ECO of the
 tile; the B0 ECO of the top within the change budget, with its equivalence
 and scan shift; the hand-off views of both revisions.
