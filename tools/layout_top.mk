@@ -142,16 +142,27 @@ $(TOP_RESULTS)/6_5_recover.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_5_recover
 $(TOP_RESULTS)/6_6_eco.odb: flow/top/eco.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_5_recover.spef
 	$(call top_stage,flow/top/eco.tcl,6_6_eco,STAGE_FROM=6_5_recover STAGE_TO=6_6_eco)
 
-# Route the second round's edits, fill, and write the final views
-$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_6_eco.odb
-	$(call top_stage,flow/top/finish.tcl,6_7_finish,STAGE_FROM=6_6_eco STAGE_TO=final)
+# Route the second round's edits and fill
+$(TOP_RESULTS)/6_7_finish.odb $(TOP_RESULTS)/6_7_finish.def $(TOP_RESULTS)/6_7_finish.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_6_eco.odb
+	$(call top_stage,flow/top/finish.tcl,6_7_finish,STAGE_FROM=6_6_eco STAGE_TO=6_7_finish)
+
+$(TOP_RESULTS)/6_7_finish.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_7_finish.odb
+	$(call top_extract,6_7_finish)
+
+# Repair the data pins that the finished routes leave over the slew limit, route them,
+# fill, and write the final views
+$(TOP_RESULTS)/6_8_mend.odb: flow/top/mend.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_7_finish.spef
+	$(call top_stage,flow/top/mend.tcl,6_8_mend,STAGE_FROM=6_7_finish STAGE_TO=6_8_mend)
+
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_8_mend.odb
+	$(call top_stage,flow/top/finish.tcl,6_9_finish,STAGE_FROM=6_8_mend STAGE_TO=final)
 
 $(TOP_RESULTS)/final.spef: flow/top/extract.tcl $(TOP_RESULTS)/final.odb
 	$(call top_extract,final)
 
 # Final timing on the extracted routes
 $(TOP_RESULTS)/reports/final_report.done: flow/top/final_report.tcl $(TOP_COMMON) $(TOP_RESULTS)/final.spef
-	$(call top_stage,flow/top/final_report.tcl,6_8_report)
+	$(call top_stage,flow/top/final_report.tcl,6_10_report)
 
 # Merge the cells' and the tile's layouts into the routed DEF
 top-gds: $(TOP_RESULTS)/final.gds
