@@ -13,7 +13,9 @@ foreach lib [concat $slow_libs [list $tile_lib]] {
 foreach lib [concat $fast_libs [list $tile_fast_lib]] {
   read_liberty -corner fast $lib
 }
-read_db $results/6_2_eco.odb
+set from [expr {[info exists ::env(STAGE_FROM)] ? $::env(STAGE_FROM) : "6_2_eco"}]
+set to [expr {[info exists ::env(STAGE_TO)] ? $::env(STAGE_TO) : "final"}]
+read_db $results/$from.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -32,8 +34,8 @@ proc route_violations {report} {
 file mkdir $results/reports
 for {set round 1} {$round <= $finish_rounds} {incr round} {
   puts "finish: routing (round $round)"
-  detailed_route -output_drc $results/reports/finish_route_drc.rpt -verbose 1
-  set left [route_violations $results/reports/finish_drc.rpt]
+  detailed_route -output_drc $results/reports/${to}_finish_route_drc.rpt -verbose 1
+  set left [route_violations $results/reports/${to}_finish_drc.rpt]
   puts "finish: $left violations after round $round"
   if {$left == 0} {
     break
@@ -53,7 +55,7 @@ global_connect
 check_placement -verbose
 
 # Write the views ahead of extraction, which drops the router's patches
-write_def $results/final.def
-write_db $results/final.odb
-write_verilog $results/final.v
-drt::check_drc -output_file $results/reports/final_drc.rpt
+write_def $results/$to.def
+write_db $results/$to.odb
+write_verilog $results/$to.v
+drt::check_drc -output_file $results/reports/${to}_drc.rpt

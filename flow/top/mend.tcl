@@ -19,9 +19,7 @@ set from [expr {[info exists ::env(STAGE_FROM)] ? $::env(STAGE_FROM) : "6_7_fini
 set to [expr {[info exists ::env(STAGE_TO)] ? $::env(STAGE_TO) : "6_8_mend"}]
 load_stage_corners $from $results/$from.spef
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-report_stage_figures mend_before
 puts "mend: [sta::max_slew_violation_count] pins over their slew limit before the repair"
-
 set block [ord::get_db_block]
 remove_fillers
 set masters [dict create]
@@ -30,33 +28,79 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The data pins over the limit on the extracted routes, from the timer's report: the
-# clock pins, whose limit is 60 ps, are the clock tree's and are left alone
+# The data pins over the limit on the extracted routes, from the timer's report. Pins on
+# clock nets are the clock tree's and are left alone.
 with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
 set misses {}
 foreach line [split $text "\n"] {
-  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]
-      && $limit > 100} {
-    lappend misses [list $pin $slew]
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+    continue
   }
+  set load [get_pins -quiet $name]
+  if {$load eq ""} {
+    puts "mend: $name at $slew ps is no cell pin and is left"
+    continue
+  }
+  set net [get_nets -of_objects $load]
+  if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+    continue
+  }
+  lappend misses [list $load $slew [get_property $load direction]]
 }
 puts "mend: [llength $misses] data pins over the slew limit"
 
+# The stage figures come after the limits are read from the report, since they count
+# the B0 exposure by a limit of their own and leave the A0 limit set
+report_stage_figures mend_before
+
 # Put a buffer halfway between each such pin and its driver, so that each half of the
 # wire is short enough; the repair of the second round, let loose on them here, sized
-# the drivers down and left the top 53.6 ps short (run R121)
+# the drivers down and left the top 53.6 ps short (run R121). Where the driver's own
+# output is over the limit, the buffer takes all its loads, halfway to their centre.
+# Drivers go first, and the loads of a net whose driver was buffered are left.
 set dbu [$block getDbUnitsPerMicron]
-foreach miss $misses {
-  lassign $miss pin slew
-  set load [get_pins $pin]
-  set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
-  lassign [[sta::sta_to_db_pin $load] getAvgXY] ok lx ly
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list $x $y]
+}
+proc driver_xy {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver ne ""} {
+    return [pin_xy $driver]
+  }
+  set port [$::block findBTerm [get_full_name [get_ports -of_objects $net]]]
+  lassign [$port getFirstPinLocation] ok x y
+  return [list $x $y]
+}
+set buffered_nets [dict create]
+foreach miss [lsort -index 2 -decreasing $misses] {
+  lassign $miss pin slew direction
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $buffered_nets $net_name]} {
+    continue
+  }
+  lassign [driver_xy $net] dx dy
+  if {$direction eq "output"} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      set lx [expr {$lx + $x / [llength $loads]}]
+      set ly [expr {$ly + $y / [llength $loads]}]
+    }
+  } else {
+    set loads $pin
+    lassign [pin_xy $pin] lx ly
+  }
   set x [expr {($dx + $lx) / 2.0 / $dbu}]
   set y [expr {($dy + $ly) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell $mend_cell -load_pins $load -location [list $x $y] \
+  insert_buffer -buffer_cell $mend_cell -load_pins $loads -location [list $x $y] \
     -buffer_name mend_slew -net_name mend_slew_net
-  puts [format "mend: %s at %.1f ps, buffered at (%.1f, %.1f)" $pin $slew $x $y]
+  dict set buffered_nets $net_name 1
+  puts [format "mend: %s (%s) at %.1f ps, %d loads buffered at (%.1f, %.1f)" [get_full_name $pin] \
+    $direction $slew [llength $loads] $x $y]
 }
 
 # List the new and resized cells and the nets on their pins
@@ -87,7 +131,6 @@ foreach inst $changed {
 }
 close $changes
 report_stage_figures mend_estimate
-puts "mend: [sta::max_slew_violation_count] pins over their slew limit on the estimates"
 
 # Legalize the changed cells alone and take up the touched nets' wires
 set locked {}
