@@ -107,14 +107,47 @@ $(B0_TOP)/6_2_eco.odb: flow/b0/top_eco.tcl $(B0_STEPS) $(TOP_COMMON) $(A0_TOP)/f
 		$(B0_TOP_SDC) $(B0_TILE)/kva_tile.lef $(B0_TILE)/kva_tile_slow.lib $(B0_TILE)/kva_tile_fast.lib
 	$(call b0_top_stage,flow/b0/top_eco.tcl,6_2_eco)
 
-$(B0_TOP)/final.odb $(B0_TOP)/final.def $(B0_TOP)/final.v &: flow/b0/top_finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(B0_TOP)/6_2_eco.odb
-	$(call b0_top_stage,flow/b0/top_finish.tcl,6_3_finish)
+$(B0_TOP)/6_3_finish.odb $(B0_TOP)/6_3_finish.def $(B0_TOP)/6_3_finish.v &: flow/b0/top_finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(B0_TOP)/6_2_eco.odb
+	$(call b0_top_stage,flow/b0/top_finish.tcl,6_3_finish,STAGE_FROM=6_2_eco STAGE_TO=6_3_finish)
 
+# A second round of the ECO on the first round's extracted routes, and its routing
+$(B0_TOP)/6_3_finish.spef: flow/b0/extract.tcl $(B0_TOP)/6_3_finish.def $(B0_TILE)/kva_tile.lef
+	$(call b0_extract,$(B0_TOP)/6_3_finish.def,$@,$(B0_TILE)/kva_tile.lef)
+
+$(B0_TOP)/6_4_eco.odb: flow/b0/top_eco.tcl $(B0_STEPS) $(TOP_COMMON) $(B0_TOP)/6_3_finish.spef
+	$(call b0_top_stage,flow/b0/top_eco.tcl,6_4_eco,B0_ROUND=2 STAGE_FROM=6_3_finish STAGE_TO=6_4_eco)
+
+$(B0_TOP)/6_5_finish.odb $(B0_TOP)/6_5_finish.def $(B0_TOP)/6_5_finish.v &: flow/b0/top_finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(B0_TOP)/6_4_eco.odb
+	$(call b0_top_stage,flow/b0/top_finish.tcl,6_5_finish,STAGE_FROM=6_4_eco STAGE_TO=6_5_finish)
+
+# Buffer the data pins that the routes leave over the B0 slew limit, by the A0 top's
+# mending stage, and route them
+$(B0_TOP)/6_5_finish.spef: flow/b0/extract.tcl $(B0_TOP)/6_5_finish.def $(B0_TILE)/kva_tile.lef
+	$(call b0_extract,$(B0_TOP)/6_5_finish.def,$@,$(B0_TILE)/kva_tile.lef)
+
+$(B0_TOP)/6_6_mend.odb: flow/top/mend.tcl $(TOP_COMMON) $(B0_TOP)/6_5_finish.spef
+	$(call b0_top_stage,flow/top/mend.tcl,6_6_mend,STAGE_FROM=6_5_finish STAGE_TO=6_6_mend)
+
+$(B0_TOP)/6_7_finish.odb $(B0_TOP)/6_7_finish.def $(B0_TOP)/6_7_finish.v &: flow/b0/top_finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(B0_TOP)/6_6_mend.odb
+	$(call b0_top_stage,flow/b0/top_finish.tcl,6_7_finish,STAGE_FROM=6_6_mend STAGE_TO=6_7_finish)
+
+# Mend once more: the first pass left 9 of 40 pins over the limit, on its own buffers'
+# halves and on nets the router led round them (run R125)
+$(B0_TOP)/6_7_finish.spef: flow/b0/extract.tcl $(B0_TOP)/6_7_finish.def $(B0_TILE)/kva_tile.lef
+	$(call b0_extract,$(B0_TOP)/6_7_finish.def,$@,$(B0_TILE)/kva_tile.lef)
+
+$(B0_TOP)/6_8_mend.odb: flow/top/mend.tcl $(TOP_COMMON) $(B0_TOP)/6_7_finish.spef
+	$(call b0_top_stage,flow/top/mend.tcl,6_8_mend,STAGE_FROM=6_7_finish STAGE_TO=6_8_mend)
+
+$(B0_TOP)/final.odb $(B0_TOP)/final.def $(B0_TOP)/final.v &: flow/b0/top_finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(B0_TOP)/6_8_mend.odb
+	$(call b0_top_stage,flow/b0/top_finish.tcl,6_9_finish,STAGE_FROM=6_8_mend STAGE_TO=final)
+
+# Run one stage of the B0 top: $(1) script, $(2) stage, $(3) settings for its environment
 define b0_top_stage
 	@mkdir -p $(B0_TOP)/logs
 	@echo "b0: top $(2), log in $(B0_TOP)/logs/$(2).log"
-	$(B0_TOP_ENV) $(LAYPNR) -exit $(1) > $(B0_TOP)/logs/$(2).log 2>&1 || { tail -20 $(B0_TOP)/logs/$(2).log; exit 1; }
-	@grep -E "^(figures|eco:|finish:)" $(B0_TOP)/logs/$(2).log || true
+	$(B0_TOP_ENV) $(3) $(LAYPNR) -exit $(1) > $(B0_TOP)/logs/$(2).log 2>&1 || { tail -20 $(B0_TOP)/logs/$(2).log; exit 1; }
+	@grep -E "^(figures|eco:|finish:|mend:)" $(B0_TOP)/logs/$(2).log || true
 endef
 
 $(B0_TOP)/final.spef: flow/b0/extract.tcl $(B0_TOP)/final.def $(B0_TILE)/kva_tile.lef
