@@ -25,7 +25,7 @@ cycles after ``rst_n`` rises, while the reset travels to the tiles.
 Hold ``test_mode`` and ``scan_en`` at 0 in use.
 
 The clock tree inside the engine is built and balanced by the engine. On the
-routed A0 layout (run R114, the flow's report on its extraction) ``clk``
+routed A0 layout (runs R114 and R122, the flow's report on its extraction) ``clk``
 reaches the tiles' clock pins at 404 to 424 ps at SS and 226 to 244 ps at FF,
 and the top's registers at 675 ps on average at SS (648 to 839 ps from the
 1st to the 99th percentile) and 401 ps
@@ -142,8 +142,8 @@ A0 is the layout that the flow builds. B0 is a timing-only ECO on the routed
 A0 tile and top for the fast-corner correlation and the revised transition
 limit: it is timed with 10 ps of hold uncertainty and an 80 ps limit on data
 transitions, and it adds, resizes or moves standard cells (103 instances in
-the tile, 1,787 at the top, none moved more than 5 um) and reroutes their
-nets. The outlines, pins, SRAMs, power grid and clock tree are those of A0,
+the tile, 1,255 at the top in run R126, none moved more than 5 um) and
+reroutes their nets. The outlines, pins, SRAMs, power grid and clock tree are those of A0,
 the B0 tile's abstract equals the A0 tile's, and both netlists are equivalent
 to the same RTL. A chip built around A0 therefore takes B0 without a change
 to its floorplan or routing; only the timing views, netlists, SPEF and GDS
@@ -152,17 +152,16 @@ are replaced.
 Open misses
 -----------
 
-What the engine does not yet meet, as of run R114 and its release run R115
-(each stands with its cause in the project's list of open items):
+What the engine does not yet meet, as of run R122 and its whole sign-off run
+R123 (each stands with its cause in the project's list of open items):
 
 * A0 setup at SS: -8.0 ps in sign-off (TNS 0.033 ns, 9 ends), all at AXI read
-  data inputs, whose registers need hold cells at FF that cost setup at SS.
-  Flat timing across the eight tiles gives -19.1 ps of
-  setup at SS, and hold is met at every corner (+0.8 ps at FF).
-* A0 data slew: one pin over 120 ps in every mode (141.5 ps at SS), a
-  repeater on a long spine net.
-* B0 (run R117): setup -15.1 ps at SS (18 ends), 59 data pins over 80 ps;
-  hold met with the 10 ps uncertainty; the ECO changes 1,032 instances,
+  data inputs, whose registers need hold cells at FF that cost setup at SS;
+  the port budgets' reference and those registers are derated apart with no
+  common path. Flat timing across the eight tiles gives -19.2 ps of setup at
+  SS, and hold is met at every corner (+0.8 ps at FF).
+* B0 (run R126): setup -18.5 ps at SS (18 ends), 1 data pin over 80 ps;
+  hold met with the 10 ps uncertainty; the ECO changes 1,255 instances,
   within the tile's budget of 2,106, and its netlist is equivalent to the
-  RTL. Flat timing of B0 gives -18.2 ps of setup at SS and -3.1 ps of hold at
-  FF.
+  RTL. Flat timing of B0 gives -17.4 ps of setup at SS and -3.9 ps of hold at
+  FF, at the AXI read data inputs.

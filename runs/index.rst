@@ -1212,3 +1212,113 @@ view is an estimate.
      - 0
      - 15,366
      - ``r24-closure-9.rst``
+   * - R118
+     - engine
+     - trial: recovery picks hold masters of any threshold voltage, both rounds (2,357 resized)
+     - -6.3
+     - -0.008
+     - +6.9 (FF)
+     - 
+     - 0
+     - 15,358
+     - ``r25-closure-10.rst``
+   * - R119
+     - engine
+     - trial: own threshold voltage first, others where none holds (2,190 resized)
+     - -14.1
+     - -0.066
+     - +8.4 (FF)
+     - 
+     - 0
+     - 15,283
+     - ``r25-closure-10.rst``
+   * - R120
+     - engine
+     - trial: other threshold voltages in the second round only
+     - -8.2
+     - -0.036
+     - +8.1 (FF)
+     - 
+     - 0
+     - 15,313
+     - ``r25-closure-10.rst``
+   * - R121
+     - engine
+     - trial: other threshold voltages on port paths in round 1; slew mending by repair (-53.6 after it)
+     - -10.6
+     - -0.017
+     - +6.3 (FF)
+     - 
+     - 0
+     - 15,284
+     - ``r25-closure-10.rst``
+   * - R122
+     - engine
+     - slew mending stage: one buffer halfway along each data net over the limit (184eb72)
+     - -8.1
+     - -0.034
+     - +8.1 (FF)
+     - 
+     - 0
+     - 15,313
+     - ``r25-closure-10.rst``
+   * - R123
+     - engine
+     - whole run with --record on R122: SIGNOFF FAIL (electrical: stale row; levels); slack open
+     - -8.0
+     - -0.033
+     - +8.1 (FF)
+     - 
+     - 
+     - 15,313
+     - ``r25-closure-10.rst``
+   * - R124
+     - engine
+     - B0 ECO on R122 with mending (R124a: as first written; R124b: drivers and B0 limit)
+     - -28.7
+     - -0.092
+     - +2.5 (FF, B0)
+     - 
+     - 0
+     - 
+     - ``r25-closure-10.rst``
+   * - R125
+     - engine
+     - B0: second ECO round on the first round's routes, one mending pass
+     - -15.8
+     - -0.081
+     - +2.3 (FF, B0)
+     - 
+     - 0
+     - 
+     - ``r25-closure-10.rst``
+   * - R126
+     - engine
+     - B0: two rounds with 10 ps in hand, two mending passes (7101def): 1 pin over 80 ps
+     - -18.5
+     - -0.085
+     - +0.9 (FF, B0, shift)
+     - 
+     - 0
+     - 15,383
+     - ``r25-closure-10.rst``
+   * - R127
+     - tile
+     - whole run in the default folder: SIGNOFF PASS, 29 passed
+     - +21.1
+     - 0
+     - +9.0 (FF)
+     - 
+     - 
+     - 7,287
+     - ``r25-closure-10.rst``
+   * - R128
+     - engine
+     - --only levels on R122 after R127: PASS (partial run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r25-closure-10.rst``
