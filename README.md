@@ -159,8 +159,8 @@ and the cell-mix and B0 exposure checks. It fails on any miss that
 `signoff/pending` does not list. CI runs these in three lanes side by side,
 each taking its steps in turn, so that at most 15 threads run at once: the
 layout (8), the checks that read it (4) and sign-off's function checks (3).
-The last CI run on record passed in 27.3 minutes (1,635 s), on commit
-86578cf.
+The last run of `.ci/run` on record passed in 24.2 minutes (1,454 s), from a
+fresh clone of commit 5d245e0 with an empty build folder on this machine.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off
 command's whole run at the tile and then at the top, and then the project's
