@@ -284,6 +284,22 @@ module kva_tile_ctrl
     res_data <= result_row;
   end
 
+  // Count cycles since the reset for the checks that look back
+  // A reset shorter than a check's depth clears the pipelines that $past would
+  // still see in flight, so each such check waits out its depth after a reset.
+  // Only the checks read this count, so synthesis removes it. The result
+  // budget above keeps RESULT_DELAY over the lane's depth.
+  localparam int CHECK_DEPTH = RESULT_DELAY + LANES;
+  logic [$clog2(CHECK_DEPTH+1)-1:0] check_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_age <= '0;
+    end else if (check_age != CHECK_DEPTH) begin
+      check_age <= check_age + 1'b1;
+    end
+  end
+
   // Starts keep the top's rules
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || (!slot_busy));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || ((start_length >= 10'd1) && (start_length <= 10'(MAX_LENGTH))));
@@ -294,12 +310,14 @@ module kva_tile_ctrl
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     // The lane answers exactly its pipeline depth after its own token
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || check_age < (LANE_VALUE_DELAY + LANE_OUTPUT_DELAY))
       lane_result_valid[lane] == $past(token_own && token_active[lane], LANE_VALUE_DELAY + LANE_OUTPUT_DELAY));
 
     // Lane j leaves in slot start + n + RESULT_DELAY + j, which is
     // RESULT_DELAY - 1 + j cycles after its own token slot
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || check_age < (RESULT_DELAY - 1 + lane))
       (res_valid && (res_lane == 2'(lane))) == $past(slot_own && start_lanes[lane], RESULT_DELAY - 1 + lane));
   end
 

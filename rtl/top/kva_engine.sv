@@ -476,12 +476,28 @@ module kva_engine
   // reaches the tile's pins on time, so the farthest SRAM write is within 8 cycles
   assert property (@(posedge clk) (FETCH_FAR_DELAY + TILE_WRITE_DELAY) <= 8);
 
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) beat_valid == $past(axi_rvalid && axi_rready));
+  // Count cycles since the core's reset for the checks that look back
+  // A reset shorter than a check's depth clears registers that $past would still
+  // see in flight, so each such check waits out its depth. Only the checks read
+  // this count, so synthesis removes it.
+  localparam int CHECK_DEPTH = FETCH_FAR_DELAY;
+  logic [$clog2(CHECK_DEPTH+1)-1:0] check_age;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      check_age <= '0;
+    end else if (check_age != CHECK_DEPTH) begin
+      check_age <= check_age + 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || check_age < 1)
+    beat_valid == $past(axi_rvalid && axi_rready));
 
   for (genvar head = 0; head < HEADS; head++) begin : g_fetch_check
     localparam int DELAY = ((head % COLUMNS) < 2) ? FETCH_NEAR_DELAY : FETCH_FAR_DELAY;
 
-    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || check_age < (DELAY - 1))
       (tile_fetch_valid[head] && tile_fetch_half[head]) == $past(beat_valid && (beat_head == 3'(head)), DELAY - 1));
   end
 
