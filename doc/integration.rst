@@ -18,8 +18,9 @@ where the tester drives both at 10 ns with the same edges.
 port, the candidate source and the result sink, as AXI4 requires of a reset
 that one side sees. Otherwise read beats or stream beats of the old traffic
 arrive after the reset and are taken as new. ``presetn`` may be asserted alone.
-Both resets may be asserted at any time; each is released through its own
-two-flop synchronizer. The engine accepts no transfer for at most 12 core
+Each reset is sampled by its own two-flop synchronizer. Hold ``rst_n`` low for
+at least two ``clk`` cycles and ``presetn`` for at least two ``pclk`` cycles,
+with the clock running. The engine accepts no transfer for at most 12 core
 cycles after ``rst_n`` rises, while the reset travels to the tiles.
 
 Hold ``test_mode`` and ``scan_en`` at 0 in use.

@@ -35,14 +35,15 @@ port                dir    bits   meaning
 ``axi_rid``         in     4      ignored (one ID is used)
 ==================  =====  =====  ==============================================
 
-Read requests for a user are issued in address order, at most eight bursts
-outstanding, and run ahead for at most two users: the one filling a bank and
-the next, waiting for its bank. ``axi_rready`` falls one beat early at a
-user's end, which costs one cycle. Data returns in order, as AXI4 requires for one ID. The manager
-issues a user's requests as soon as the descriptor is at the head of the
-fetch queue, even while both banks are busy, and holds ``axi_rready`` low
-until a bank is free for that user. A beat with an error response is written
-like any other, and sets ``ERR.axi_resp``.
+Read requests for a user are issued in address order, with at most eight
+bursts outstanding. The reader takes up to two descriptors from the queue
+ahead of their banks, so up to eight users can be accepted: two holding banks,
+two fetching or waiting for a bank, and four queued. ``axi_rready`` falls one
+beat early at a user's end, which costs one cycle. Data returns in order, as
+AXI4 requires for one ID. The manager issues a user's requests as soon as the
+descriptor is at the head of the fetch queue, even while both banks are busy,
+and holds ``axi_rready`` low until a bank is free for that user. A beat with
+an error response is written like any other, and sets ``ERR.axi_resp``.
 
 Candidate stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -59,20 +60,27 @@ port                   dir    bits   meaning
 =====================  =====  =====  ===========================================
 
 A transfer happens in a cycle with both ``cand_valid`` and ``cand_ready`` high.
-Candidates belong to the users in descriptor order. A candidate is framed by
-counting beats from the previous ``cand_last``. If ``cand_last`` comes on any
-beat but the eighth, or the eighth beat lacks it, the candidate is dropped,
-``ERR.cand_frame`` is set, and beats are discarded up to and including the
-next ``cand_last``. ``cand_user_last`` is honoured on that beat even when the
-candidate is dropped, and ignored on a beat without ``cand_last``. A
-``cand_last`` on the first beat of a candidate drops a one-beat candidate.
+Candidates belong to the users in descriptor order. Candidates may be sent
+before their user's descriptor is pushed. ``cand_ready`` holds them back until
+the user has a bank. A candidate is framed by counting beats from the previous
+``cand_last``. If ``cand_last`` comes on any beat but the eighth, or the eighth
+beat lacks it, the candidate is dropped, ``ERR.cand_frame`` is set, and beats
+are discarded up to and including the next ``cand_last``. ``cand_user_last`` is
+honoured on that beat even when the candidate is dropped, and ignored on a beat
+without ``cand_last``. A ``cand_last`` on the first beat of a candidate drops a
+one-beat candidate.
 
 A user ends at the candidate with ``cand_user_last``. If the number of its
 well-framed candidates differs from the descriptor's count, ``ERR.cand_count``
 is set, and it is set as soon as a well-framed candidate beyond the count
 arrives. Well-framed candidates beyond the count are discarded. Results are
-returned, in order, for the well-framed candidates up to the count. A user
-whose count is reached closes its last microbatch at once.
+returned, in order, for the well-framed candidates up to the count. A
+microbatch closes when it holds ``LANES`` candidates, when the user's count is
+reached, or at ``cand_user_last``. Until then its candidates wait for more.
+
+``ERR.cand_frame`` and ``ERR.cand_count`` are set when the engine takes the
+offending beat from its input buffer, where beats wait while the user has no
+bank or no staging buffer is free.
 
 Result stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,12 +98,17 @@ port                   dir    bits   meaning
 
 Within a head's 256 bits, result element ``i`` lies in bits ``16i+15:16i``,
 as in the query. ``res_user_last`` marks the last result returned for the
-user: the count-th, or the last well-framed candidate's if fewer came. If
-the user's last candidate is dropped, the result before it carries
-``res_user_last`` only if its microbatch had not started when the drop was
-seen, and otherwise no result carries it. A user whose candidates were all
-dropped returns no result and no ``res_user_last``. ``DONE`` and ``USERS``
-count every user when its bank is released, also in these cases. Results leave in candidate order. ``res_valid`` stays high and the beat
+user: the count-th, or the last well-framed candidate's if fewer came.
+``res_user_last`` is 0 on the other beats. If the user's last candidate is
+dropped, the result before it carries ``res_user_last`` only if its
+microbatch had not started when the engine took the dropped candidate's last
+beat from its input buffer, where beats wait while no staging buffer is free.
+Otherwise no result carries it. A user whose candidates were all dropped
+returns no result and no ``res_user_last``. ``DONE`` and ``USERS`` count a
+user when its result with ``res_user_last`` is sent, or, if no result carries
+it, when its bank is released, so users can complete out of order.
+
+Results leave in candidate order. ``res_valid`` stays high and the beat
 stays unchanged until ``res_ready`` is seen. A stall of any length loses
 nothing, because a microbatch starts only with room for its results.
 
@@ -123,9 +136,9 @@ Clocks, resets and test
 port               dir    bits   meaning
 =================  =====  =====  ================================================
 ``clk``            in     1      core clock, 680 ps
-``rst_n``          in     1      core reset, active low, asynchronous assertion
+``rst_n``          in     1      core reset, active low
 ``pclk``           in     1      APB clock, 10 ns, asynchronous to ``clk``
-``presetn``        in     1      APB reset, active low, asynchronous assertion
+``presetn``        in     1      APB reset, active low
 ``test_mode``      in     1      bypasses the reset synchronizers; 0 in use
 ``scan_en``        in     1      scan shift enable; 0 in use
 ``scan_in``        in     16     scan chain inputs
@@ -149,16 +162,16 @@ address     name            access  fields
 ==========  ==============  ======  ==============================================
 0x000       ``ID``          RO      [31:16] 0x4B56, [15:8] version 1, [1:0]
                                     ``LANES``
-0x004       ``STATUS``      RO      [0] busy (anything queued, fetching, staged,
-                                    in flight or not yet sent), [1] queue full,
-                                    [4:2] queue level
-                                    (0 to 4), [8] bank 0 owned, [9] bank 1 owned
+0x004       ``STATUS``      RO      [0] busy (any descriptor, bank, candidate
+                                    beat, microbatch or result still held),
+                                    [1] queue full, [4:2] queue level (0 to 4),
+                                    [8] bank 0 owned, [9] bank 1 owned
 0x008       ``ERR``         RW1C    [0] desc_align, [1] desc_range, [2] axi_resp,
                                     [3] cand_frame, [4] cand_count,
                                     [5] queue_full, [6] table_busy
 0x00C       ``IRQ_EN``      RW      [6:0] enable for the ``ERR`` bits, [8] user
                                     done
-0x010       ``DONE``        RW1C    [0] a user's last result has been sent
+0x010       ``DONE``        RW1C    [0] a user has completed
 0x014       ``USERS``       RO      [15:0] users completed since reset (wraps)
 0x020       ``DESC_BASE``   RW      [31:12] history base address bits 31:12
 0x024       ``DESC_BASEH``  RW      [7:0] history base address bits 39:32
@@ -179,7 +192,8 @@ unchanged.
 
 A push is rejected, with ``apb_pslverr``, when ``n`` is 0 or over 512 or the
 count is 0 (``ERR.desc_range``), or when the queue holds four descriptors
-(``ERR.queue_full``). A rejected push queues nothing and issues no read, and
+(``ERR.queue_full``). A push that fails both checks sets only
+``ERR.desc_range``. A rejected push queues nothing and issues no read, and
 software must not send that user's candidates.
 
 A ``BIAS`` write while a microbatch is in flight (from its start to its last
@@ -207,23 +221,27 @@ Outcomes where requests meet
 Resets
 ------
 
+Hold ``rst_n`` low for at least two ``clk`` cycles and ``presetn`` for at
+least two ``pclk`` cycles, with the clock running.
+
 ``rst_n`` low, with or without ``presetn``: the core domain returns to idle,
-the descriptor queue, staged candidates, results in the output buffer and
-``ERR`` are cleared, and banks are released. ``axi_arvalid``, ``axi_rready``,
-``cand_ready`` and ``res_valid`` fall in the same cycle. The AXI4
-interconnect, the candidate source and the result sink must be reset with
-``rst_n``, as AXI4 requires, so that no read beat or stream beat survives
-into the next run. The bias tables keep their contents. The engine accepts
-no transfer until the tiles have left reset, at most 12 cycles after
-``rst_n`` rises. An APB access to a core register during the core reset completes with
-``apb_pslverr``. If the APB side had a request outstanding when ``rst_n``
-fell, that request is dropped, the core side holds its reset indication until
-the APB side has acknowledged it and withdrawn the request, and the access
-ends with ``apb_pslverr``. A push or register write then has no effect, since
-the reset clears what it wrote. A ``BIAS`` write whose request reached the core
-just before ``rst_n`` fell may have been applied, because the tables keep
-their contents; writing the entry again is harmless. After ``rst_n`` rises, a
-core access waits until the reset acknowledge has completed.
+the descriptor queue, staged candidates, results in the output buffer, ``ERR``,
+``DONE``, ``USERS`` and the ``DESC_`` registers are cleared, and banks are
+released. ``axi_arvalid``, ``axi_rready``, ``cand_ready`` and ``res_valid``
+fall in the same cycle. The AXI4 interconnect, the candidate source and the
+result sink must be reset with ``rst_n``, as AXI4 requires, so that no read
+beat or stream beat survives into the next run. The bias tables keep their
+contents. The engine accepts no transfer until the tiles have left reset, at
+most 12 cycles after ``rst_n`` rises. An APB access to a core register during
+the core reset completes with ``apb_pslverr``. If the APB side had a request
+outstanding when ``rst_n`` fell, that request is dropped, the core side holds
+its reset indication until the APB side has acknowledged it and withdrawn the
+request, and the access ends with ``apb_pslverr``. A push or register write
+then has no effect, since the reset clears what it wrote. A ``BIAS`` write
+whose request reached the core just before ``rst_n`` fell may have been
+applied, because the tables keep their contents; writing the entry again is
+harmless. After ``rst_n`` rises, a core access waits until the reset
+acknowledge has completed.
 
 ``presetn`` low alone: the APB side returns to idle and ``IRQ_EN`` clears.
 The core goes on with the queued users. A handshake that the reset abandoned

@@ -21,9 +21,11 @@ Operation
 Software pushes a user descriptor (history base address, history length ``n``
 of 1 to 512 tokens, candidate count, user tag) into a four-entry queue. The AXI4
 read manager fetches the user's history into the free bank of every tile. When
-a bank is full, up to ``LANES`` candidates are staged in every tile and the
-output buffer has room for their results, the scheduler starts a microbatch on
-all eight tiles in the same cycle.
+a bank is full, a microbatch's candidates are staged in every tile and the
+output buffer has room for their results, the scheduler starts the microbatch
+on all eight tiles in the same cycle. A microbatch closes when it holds
+``LANES`` candidates, when the user's count is reached, or at
+``cand_user_last``. Until then its candidates wait for more.
 
 A microbatch streams the ``n`` history tokens of the bank, oldest first, and
 then one more token, the lane's own candidate key and value. For every token
