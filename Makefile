@@ -17,7 +17,8 @@ help:
 	@echo "make signoff     both levels to GDS, the sign-off command's whole run at each"
 	@echo "                 level and the project's own checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
-	@echo "make script-test the B0 change count and the flat timing's scan-input cut on small cases"
+	@echo "make script-test the B0 change count, the flat timing's scan-input cut and the"
+	@echo "                 slack gate on small cases"
 	@echo "make handoff     copy both levels' A0 views into build/handoff/a0 with a manifest;"
 	@echo "                 make handoff-b0 does the same for B0 into build/handoff/b0"
 
@@ -38,8 +39,24 @@ model-test:
 
 # The B0 change count on a small layout: unchanged passes, a 10 um move must fail.
 # The flat timing's scan-input cut on the kit's scan flop and on bad next states.
+# The slack gate on written reports against the cases' own pending rows: a miss within
+# its row stays open, while a hold miss that no row names, a setup miss beyond its row
+# and its tolerance, a miss at another corner and an unreadable or missing report must
+# fail.
 B0_CASES := tests/eco/b0_changes
 B0_CASE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Run the slack gate on a case and demand its exit status and one line of its output:
+# $(1) case, $(2) key, $(3) status, $(4) line, $(5) options
+define slack_case
+	@echo "script-test: the slack gate on slack_$(1).log under $(2)"; \
+	$(PYTHON) scripts/check_slack.py --log tests/cases/slack_$(1).log --key $(2) --pending tests/cases/slack_pending $(5) \
+	  > build/script-test.log; status=$$?; cat build/script-test.log; \
+	if [ $$status -eq $(3) ] && grep -qF -- "$(4)" build/script-test.log; then \
+	  echo "script-test: $(1) under $(2) gave exit $(3) and '$(4)', as it must"; \
+	else echo "script-test: $(1) under $(2) gave exit $$status, wanted $(3) and '$(4)'"; exit 1; fi
+endef
+
 script-test:
 	@mkdir -p build
 	$(PYTHON) scripts/check_b0_changes.py --a0 $(B0_CASES)/a0.def --b0 $(B0_CASES)/a0.def --lef $(B0_CASE_LEF)
@@ -49,6 +66,16 @@ script-test:
 	  echo "script-test: the 10 um move failed the change count, as it must"; \
 	else echo "script-test: the 10 um move was not found (exit $$status)"; exit 1; fi
 	tclsh tests/scripts/scan_cut_test.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	$(call slack_case,routed_within_row,kva_engine-routed,0,OPEN setup SS -8.1 ps)
+	$(call slack_case,routed_fast_hold,kva_engine-routed,1,FAIL hold FF -60 ps)
+	$(call slack_case,routed_setup_150ps,kva_engine-routed,1,FAIL setup SS -150 ps)
+	$(call slack_case,routed_setup_9ps,kva_engine-routed,1,FAIL setup SS -9 ps)
+	$(call slack_case,routed_fast_setup,kva_engine-routed,1,FAIL setup FF -8.1 ps)
+	$(call slack_case,routed_no_fast_figures,kva_engine-routed,1,no figures line of the fast corner)
+	$(call slack_case,routed_unread_figures,kva_engine-routed,1,figures line of the fast corner not understood)
+	$(call slack_case,routed_absent,kva_engine-routed,1,cannot read)
+	$(call slack_case,flat_capture_fast,kva_engine-flat-timing,1,FAIL hold capture FF -3.9 ps,--hold)
+	$(call slack_case,flat_capture_fast,kva_engine_b0-flat-timing,0,OPEN hold capture FF -3.9 ps,--hold)
 
 # Unit benches of the lane, the tile and the top
 unit-test:
@@ -72,7 +99,7 @@ layout: tile-gds tile-views top-route top-gds
 
 check-floorplan: tile-check-floorplan top-check
 
-# Slack and router markers of each routed level, met or listed in signoff/pending
+# Slack and router markers of each routed level, met or within its row in signoff/pending
 check-slack: build/kva_tile/final.def build/kva_engine/reports/final_report.done
 	$(PYTHON) scripts/check_slack.py --log build/kva_tile/logs/5_2_route.log --key kva_tile-routed-slack
 	$(PYTHON) scripts/check_slack.py --log build/kva_engine/logs/6_10_report.log --key kva_engine-routed
