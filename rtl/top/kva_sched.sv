@@ -117,7 +117,6 @@ module kva_sched
   logic        cand_bank;
   logic [15:0] accepted;
   logic [15:0] accepted_next;
-  logic        beyond;
   logic        fill_buffer;
   logic [1:0]  open_lanes;
   logic [1:0]  open_next;
@@ -227,24 +226,23 @@ module kva_sched
   assign close_last = (accepted_next == bank_count[cand_bank]) || user_end;
   assign close = frame_end && (open_next != 2'd0)
                  && ((open_next == 2'(LANES)) || close_last);
-  assign count_error = user_end
-                       && ((accepted_next != bank_count[cand_bank]) || beyond || (frame_good && target_discard));
+
+  // Report a well-framed candidate beyond the count as it is discarded, and too few at the user's end
+  assign count_error = (frame_end && frame_good && target_discard)
+                       || (user_end && (accepted_next != bank_count[cand_bank]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_bank <= 1'b0;
       accepted <= '0;
-      beyond <= 1'b0;
       fill_buffer <= 1'b0;
       open_lanes <= '0;
     end else if (frame_end) begin
       if (user_end) begin
         cand_bank <= !cand_bank;
         accepted <= '0;
-        beyond <= 1'b0;
       end else begin
         accepted <= accepted_next;
-        beyond <= beyond || (frame_good && target_discard);
       end
       if (close) begin
         fill_buffer <= !fill_buffer;
