@@ -23,7 +23,7 @@ module kva_axi_reader (
   input  logic [15:0]  desc_count,
   output logic         desc_take,
 
-  // Bank claim for the user at the head of the read data side
+  // Bank claim for the next user in order
   output logic         claim_valid,
   output logic [9:0]   claim_length,
   output logic [15:0]  claim_count,
@@ -60,8 +60,15 @@ module kva_axi_reader (
   logic        user_write_slot;
   logic        user_read_slot;
 
-  // Data side
+  // Users that hold a bank
+  logic [1:0]  grant_count;
+  logic        claim_slot;
   logic        granted;
+  logic        next_granted;
+
+  // Data side
+  logic        handover;
+  logic [9:0]  handover_length;
   logic [11:0] remaining;
   logic [11:0] remaining_next;
   logic [10:0] beat_index;
@@ -154,9 +161,25 @@ module kva_axi_reader (
     end
   end
 
-  assign claim_valid = (user_count != 2'd0) && !granted;
-  assign claim_length = user_length[user_read_slot];
-  assign claim_count = user_count_field[user_read_slot];
+  // Claim the next user's bank while the previous user still fills
+  assign claim_valid = (grant_count != user_count);
+  assign claim_length = user_length[claim_slot];
+  assign claim_count = user_count_field[claim_slot];
+
+  assign granted = (grant_count != 2'd0);
+  assign next_granted = (grant_count == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_count <= '0;
+      claim_slot <= 1'b0;
+    end else begin
+      grant_count <= grant_count + 2'(claim_grant) - 2'(fill_done);
+      if (claim_grant) begin
+        claim_slot <= !claim_slot;
+      end
+    end
+  end
 
   // Register the read data port
   always_ff @(posedge clk) begin
@@ -179,27 +202,29 @@ module kva_axi_reader (
   assign fill_done = port_valid && (remaining == 12'd1);
   assign user_read = fill_done;
 
+  // Hand the data side to the next granted user as soon as it is free
+  assign handover = granted ? (fill_done && (next_granted || claim_grant)) : claim_grant;
+  assign handover_length = user_length[granted ? !user_read_slot : user_read_slot];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      granted <= 1'b0;
       remaining <= '0;
       rready <= 1'b0;
       beat_index <= '0;
       user_bank <= 1'b0;
     end else begin
-      if (claim_grant) begin
-        granted <= 1'b1;
-        remaining <= {claim_length + 10'd1, 2'b00} & 12'hff8;
+      if (fill_done) begin
+        user_bank <= !user_bank;
+      end
+      if (handover) begin
+        remaining <= {handover_length + 10'd1, 2'b00} & 12'hff8;
         beat_index <= '0;
+        rready <= 1'b1;
       end else begin
-        if (fill_done) begin
-          granted <= 1'b0;
-          user_bank <= !user_bank;
-        end
         remaining <= remaining_next;
         beat_index <= beat_index + 11'(port_valid);
+        rready <= granted && (remaining_next > 12'(rready));
       end
-      rready <= !claim_grant && granted && (remaining_next > 12'(rready));
     end
   end
 
@@ -209,5 +234,11 @@ module kva_axi_reader (
   assign beat_bank = user_bank;
   assign resp_error = port_valid && (port_resp != 2'b00);
   assign active = issue_busy || arvalid || (outstanding != 4'd0) || (user_count != 2'd0);
+
+  // Only taken users hold banks
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_count <= user_count);
+
+  // rready never asks for a beat beyond the filling user's count
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rready || (granted && (remaining_next != 12'd0)));
 
 endmodule

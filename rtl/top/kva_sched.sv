@@ -103,15 +103,10 @@ module kva_sched
   logic [9:0]  bank_length [2];
   logic [15:0] bank_count [2];
   logic [15:0] bank_recip [2];
+  logic [1:0]  recip_done;
   logic [1:0]  release_bank;
   logic        claim_bank;
   logic        fill_bank;
-
-  // Reciprocal for the claiming user
-  logic        recip_start;
-  logic        recip_started;
-  logic        recip_done;
-  logic [15:0] recip_value;
 
   // Candidate side
   logic        cand_bank;
@@ -178,31 +173,14 @@ module kva_sched
     end
   end
 
-  // Compute 1/n once per user while it waits for its bank
-  assign recip_start = claim_valid && !recip_started;
-
-  kva_recip u_recip (
-    .clk(clk),
-    .rst_n(rst_n),
-    .start(recip_start),
-    .length(claim_length),
-    .done(recip_done),
-    .recip(recip_value)
-  );
-
-  assign claim_grant = claim_valid && recip_started && recip_done && !owned[claim_bank];
+  // Grant banks in user order, as soon as the claimed bank is free
+  assign claim_grant = claim_valid && !owned[claim_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recip_started <= 1'b0;
       claim_bank <= 1'b0;
       fill_bank <= 1'b0;
     end else begin
-      if (recip_start) begin
-        recip_started <= 1'b1;
-      end else if (claim_grant) begin
-        recip_started <= 1'b0;
-      end
       if (claim_grant) begin
         claim_bank <= !claim_bank;
       end
@@ -358,6 +336,7 @@ module kva_sched
     logic filling;
     logic starting;
     logic closing;
+    logic recip_start;
 
     assign granting = claim_grant && (claim_bank == 1'(bank));
     assign filling = fill_done && (fill_bank == 1'(bank));
@@ -375,7 +354,10 @@ module kva_sched
         fill_timer[bank] <= '0;
         release_timer[bank] <= '0;
         pending[bank] <= '0;
+        recip_start <= 1'b0;
       end else begin
+        recip_start <= granting;
+
         if (granting) begin
           owned[bank] <= 1'b1;
           full[bank] <= 1'b0;
@@ -416,9 +398,20 @@ module kva_sched
       if (granting) begin
         bank_length[bank] <= claim_length;
         bank_count[bank] <= claim_count;
-        bank_recip[bank] <= recip_value;
       end
     end
+
+    // Compute the bank's 1/n in the cycle after its grant. Each bank has its own
+    // unit, so two grants in a row need not wait for each other. The result is
+    // held until the next grant, which comes only after the bank's last start.
+    kva_recip u_recip (
+      .clk(clk),
+      .rst_n(rst_n),
+      .start(recip_start),
+      .length(bank_length[bank]),
+      .done(recip_done[bank]),
+      .recip(bank_recip[bank])
+    );
   end
 
   // A user with no result carrying res_user_last completes at its release
@@ -433,6 +426,10 @@ module kva_sched
 
   // A started microbatch never reads a bank that is still filling
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_now || (owned[start_bank_next] && full[start_bank_next]));
+
+  // A bank's 1/n is ready 12 cycles after its grant and the bank is full 15 or
+  // more after it, so a start never waits for the reciprocal
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_now || recip_done[start_bank_next]);
 
   // Credit never goes negative
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 5'(CREDIT));
