@@ -203,6 +203,7 @@ module kva_engine_tb;
   int     beat_count = 0;
   int     burst_beat = 0;
   bit     axi_check_ar = 1;
+  logic [39:0] hold_from = '1;
 
   always @(posedge clk) begin
     now <= now + 1;
@@ -261,7 +262,8 @@ module kva_engine_tb;
       end
       axi_arready = ($urandom_range(99) < ar_ready_percent);
       if (r_take || !axi_rvalid) begin
-        if (burst_queue.size() > 0 && burst_queue[0].ready_at <= now && ($urandom_range(99) < r_valid_percent)) begin
+        if (burst_queue.size() > 0 && burst_queue[0].ready_at <= now && burst_queue[0].address < hold_from
+            && ($urandom_range(99) < r_valid_percent)) begin
           axi_rvalid = 1'b1;
           axi_rdata = memory_beat(burst_queue[0].address + 40'(64 * burst_beat));
           axi_rlast = (burst_beat == burst_queue[0].length - 1);
@@ -469,7 +471,7 @@ module kva_engine_tb;
 
   // Queue a user's candidates and the results they must produce
   task automatic send_candidates(input logic [39:0] base, input int length, input int count,
-                                 input frame_list_t frames, input bit last_free);
+                                 input frame_list_t frames, input bit last_free, input bit user_end = 1'b1);
     int accepted;
     int last_index;
     accepted = 0;
@@ -487,7 +489,7 @@ module kva_engine_tb;
         cand_beat_t entry;
         entry.data = beat[slot];
         entry.last = (frames[index] == GOOD) ? (slot == 7) : (frames[index] == EARLY_LAST) ? (slot == 2) : 1'b0;
-        entry.user_last = entry.last && (index == frames.size() - 1);
+        entry.user_last = user_end && entry.last && (index == frames.size() - 1);
         cand_queue.push_back(entry);
       end
       if (frames[index] == MISSING_LAST) begin
@@ -495,7 +497,7 @@ module kva_engine_tb;
         cand_beat_t entry;
         entry.data = '0;
         entry.last = 1'b1;
-        entry.user_last = (index == frames.size() - 1);
+        entry.user_last = user_end && (index == frames.size() - 1);
         cand_queue.push_back(entry);
       end
       if (frames[index] == GOOD && accepted < count) begin
@@ -550,6 +552,18 @@ module kva_engine_tb;
     end
   endtask
 
+  int boundary_lengths [4] = '{2, 7, 16, 32};
+
+  task automatic wait_banks_free();
+    logic [31:0] status;
+    forever begin
+      apb_read(12'h004, status);
+      if (status[9:8] == 2'b00) begin
+        break;
+      end
+    end
+  endtask
+
   task automatic core_reset(input int cycles);
     @(posedge clk);
     #1;
@@ -586,6 +600,36 @@ module kva_engine_tb;
       start_times.push_back(now);
       start_count++;
     end
+  end
+
+  // Cycles of the read handshakes and of the first grant and user end while
+  // recording, of the latest cand_last handshake and of ERR.cand_count rising
+  // in the core domain
+  bit     read_record = 0;
+  longint read_times [$];
+  longint grant_at = -1;
+  longint fill_done_at = -1;
+  longint cand_last_at = -1;
+  longint count_error_at = -1;
+  bit     count_error_was = 1'b0;
+
+  always @(negedge clk) begin
+    if (read_record && axi_rvalid && axi_rready) begin
+      read_times.push_back(now);
+    end
+    if (read_record && u_engine.claim_grant && grant_at < 0) begin
+      grant_at = now;
+    end
+    if (read_record && u_engine.fill_done && fill_done_at < 0) begin
+      fill_done_at = now;
+    end
+    if (cand_valid && cand_ready && cand_last) begin
+      cand_last_at = now;
+    end
+    if (u_engine.u_apb_regs.err[4] && !count_error_was) begin
+      count_error_at = now;
+    end
+    count_error_was = u_engine.u_apb_regs.err[4];
   end
 
   // Scenario coverage; each must be seen at least once
@@ -884,6 +928,186 @@ module kva_engine_tb;
     expect_read(12'h008, 32'h7f, 32'h04);
     apb_write(12'h008, 32'h7f, 1'b0);
     error_beat = -1;
+
+    // Two users at full read rate with both banks free: the boundary costs one cycle
+    $display("[tb] user boundary at full read rate");
+    foreach (boundary_lengths[index]) begin
+      int length;
+      int beats;
+      int bursts;
+      int ar_before;
+      int waited;
+      int gap;
+      bit steady;
+      length = boundary_lengths[index];
+      beats = 8 * ((length + 1) / 2);
+      bursts = (beats + 63) / 64;
+      wait_banks_free();
+      hold_from = next_base;
+      r_valid_percent = 100;
+      ar_ready_percent = 100;
+      ar_before = ar_count;
+      run_user(length, 1, good_frames(1), 1'b0);
+      run_user(length, 1, good_frames(1), 1'b0);
+      waited = 0;
+      while (ar_count < ar_before + 2 * bursts && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      read_times.delete();
+      read_record = 1'b1;
+      hold_from = '1;
+      waited = 0;
+      while (read_times.size() < 2 * beats && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      read_record = 1'b0;
+      checks++;
+      if (read_times.size() != 2 * beats) begin
+        $display("ERROR: n = %0d: %0d of %0d read beats taken", length, read_times.size(), 2 * beats);
+        errors++;
+      end else begin
+        steady = 1'b1;
+        for (int beat = 1; beat < 2 * beats; beat++) begin
+          if (beat != beats && read_times[beat] != read_times[beat - 1] + 1) begin
+            steady = 1'b0;
+          end
+        end
+        gap = int'(read_times[beats] - read_times[beats - 1]);
+        $display("[tb] n = %0d: B's first beat %0d cycles after A's last (%0d lost)", length, gap, gap - 1);
+        if (!steady) begin
+          $display("ERROR: n = %0d: a user's beats were not taken in consecutive cycles", length);
+          errors++;
+        end
+        if (gap != 2) begin
+          $display("ERROR: n = %0d: the user boundary lost %0d cycles, expected 1", length, gap - 1);
+          errors++;
+        end
+      end
+      r_valid_percent = 85;
+      ar_ready_percent = 70;
+      wait_idle(20000);
+    end
+
+    // The next user's bank is freed around the previous user's end: its data
+    // follows one cycle after the end or one cycle after the grant, whichever is later
+    $display("[tb] next user's bank freed around a user's end");
+    begin
+      int same_cycle;
+      same_cycle = 0;
+      r_valid_percent = 100;
+      ar_ready_percent = 100;
+      for (int trigger = 4; trigger <= 16; trigger++) begin
+        logic [39:0] bases [3];
+        int lengths [3] = '{64, 2, 2};
+        int waited;
+        int expected_first;
+        wait_banks_free();
+        for (int user = 0; user < 3; user++) begin
+          bases[user] = next_base;
+          next_base = next_base + 40'h10_0000;
+          if (user == 1) begin
+            hold_from = bases[user];
+          end
+          push_user(bases[user], lengths[user], 1);
+        end
+
+        // Hold the first user's candidates until the third waits for its bank
+        waited = 0;
+        while (!(u_engine.claim_valid && u_engine.u_sched.owned[u_engine.u_sched.claim_bank]) && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        for (int user = 0; user < 3; user++) begin
+          send_candidates(bases[user], lengths[user], 1, good_frames(1), 1'b0);
+        end
+        waited = 0;
+        while (u_engine.u_sched.release_timer[u_engine.u_sched.claim_bank] != 10'(trigger) && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        read_times.delete();
+        grant_at = -1;
+        fill_done_at = -1;
+        read_record = 1'b1;
+        hold_from = '1;
+        waited = 0;
+        while (read_times.size() < 16 && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        read_record = 1'b0;
+        checks++;
+        if (read_times.size() != 16 || grant_at < 0 || fill_done_at < 0) begin
+          $display("ERROR: bank release %0d cycles ahead: %0d of 16 beats, grant at %0d, end at %0d", trigger,
+                   read_times.size(), grant_at, fill_done_at);
+          errors++;
+        end else begin
+          expected_first = (grant_at > fill_done_at) ? int'(grant_at) + 1 : int'(read_times[7]) + 2;
+          $display("[tb] grant %0d cycles from the user's end: next user's first beat %0d cycles after the last",
+                   grant_at - fill_done_at, read_times[8] - read_times[7]);
+          if (grant_at == fill_done_at) begin
+            same_cycle++;
+          end
+          if (read_times[8] != expected_first) begin
+            $display("ERROR: grant %0d cycles from the user's end: next user's first beat at %0d, expected %0d",
+                     grant_at - fill_done_at, read_times[8], expected_first);
+            errors++;
+          end
+        end
+        wait_idle(20000);
+      end
+      r_valid_percent = 85;
+      ar_ready_percent = 70;
+      expect_seen("grants in the cycle of the previous user's end", same_cycle);
+    end
+
+    // A well-framed candidate beyond the count sets ERR.cand_count at once
+    $display("[tb] candidate beyond the count, user's end much later");
+    begin
+      logic [39:0] base;
+      longint beyond_last;
+      apb_write(12'h010, 32'h1, 1'b0);
+      apb_write(12'h00C, 32'h010, 1'b0);
+      apb_write(12'h008, 32'h7f, 1'b0);
+      cand_valid_percent = 100;
+      base = next_base;
+      next_base = next_base + 40'h10_0000;
+      push_user(base, 8, 1);
+      send_candidates(base, 8, 1, good_frames(1), 1'b0, 1'b0);
+      wait_idle(20000);
+      count_error_at = -1;
+      send_candidates(base, 8, 0, good_frames(1), 1'b0, 1'b0);
+      for (int waited = 0; cand_queue.size() > 0 && waited < 5000; waited++) begin
+        @(posedge clk);
+      end
+      repeat (200) @(posedge clk);
+      beyond_last = cand_last_at;
+      expect_read(12'h008, 32'h7f, 32'h10);
+      checks++;
+      if (count_error_at < beyond_last) begin
+        $display("ERROR: ERR.cand_count not set 200 cycles after the candidate beyond the count");
+        errors++;
+      end else begin
+        $display("[tb] ERR.cand_count rose %0d cycles after the beat with cand_last", count_error_at - beyond_last);
+        if (count_error_at > beyond_last + 4) begin
+          $display("ERROR: ERR.cand_count rose more than 4 cycles after the candidate beyond the count");
+          errors++;
+        end
+      end
+      repeat (5) @(posedge pclk);
+      checks++;
+      if (!irq) begin
+        $display("ERROR: irq low with ERR.cand_count set and enabled");
+        errors++;
+      end
+      send_candidates(base, 8, 0, good_frames(1), 1'b0);
+      wait_idle(20000);
+      apb_write(12'h008, 32'h7f, 1'b0);
+      apb_write(12'h00C, 32'h100, 1'b0);
+      cand_valid_percent = 80;
+    end
 
     // Core reset alone in mid-fetch and mid-candidate
     $display("[tb] core reset in mid-traffic");
