@@ -41,9 +41,10 @@ ahead of their banks, so up to eight users can be accepted: two holding banks,
 two fetching or waiting for a bank, and four queued. ``axi_rready`` falls one
 beat early at a user's end, which costs one cycle. Data returns in order, as
 AXI4 requires for one ID. The manager issues a user's requests as soon as the
-descriptor is at the head of the fetch queue, even while both banks are busy,
-and holds ``axi_rready`` low until a bank is free for that user. A beat with
-an error response is written like any other, and sets ``ERR.axi_resp``.
+previous user's requests have been issued and the reader holds fewer than two
+users, even while both banks are busy, and holds ``axi_rready`` low until a
+bank is free for that user. A beat with an error response is written like any
+other, and sets ``ERR.axi_resp``.
 
 Candidate stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
