@@ -164,6 +164,7 @@ module kva_engine_tb;
   int          user_length [0:MAX_DESC-1];
   int          user_hist_beats [0:MAX_DESC-1];
   int          desc_first_beat [0:MAX_DESC];
+  int          user_first_result [0:MAX_DESC];
   int          expect_user [0:MAX_BEATS-1];
   int          expect_cand [0:MAX_BEATS-1];
   int          expect_beat [0:MAX_BEATS-1];
@@ -177,6 +178,9 @@ module kva_engine_tb;
   int     error_count;
   bit     releasing;
   int     rng_state;
+
+  // Accepted user at which the models start again after a core reset
+  int     restart_user;
 
   // Result messages stop after a few mismatches
   int     mismatch_count;
@@ -250,7 +254,7 @@ module kva_engine_tb;
       burst_tail <= 0;
       burst_count <= 0;
       burst_beat <= 0;
-      ar_user <= 0;
+      ar_user <= restart_user;
       ar_user_beat <= 0;
       r_total <= 0;
       for (int u = 0; u < MAX_DESC; u++) r_user_beats[u] <= 0;
@@ -356,22 +360,24 @@ module kva_engine_tb;
   // ---------------------------------------------------------------------
   // Candidate source
 
-  int cand_position;
-  int cand_limit;
-  int cand_accepted;
+  int     cand_position;
+  int     cand_limit;
+  int     cand_accepted;
+  longint cand_taken_cycle;
 
   always @(posedge clk) begin : candidate_source
     int next;
     if (models_in_reset()) begin
       cand_valid <= 1'b0;
-      cand_position <= 0;
-      cand_accepted <= 0;
+      cand_position <= desc_first_beat[user_desc[restart_user]];
+      cand_accepted <= desc_first_beat[user_desc[restart_user]];
     end else begin
       next = cand_position;
       if (cand_valid && cand_ready) begin
         last_progress <= cycle;
         next = cand_position + 1;
         cand_accepted <= cand_accepted + 1;
+        cand_taken_cycle <= cycle;
       end
       if (cand_valid && !cand_ready) begin
         cand_valid <= 1'b1;
@@ -402,6 +408,7 @@ module kva_engine_tb;
   int     mb_count;
   int     cand_before_last_mb;
   int     results_in_apb_reset;
+  longint result_cycle [0:MAX_BEATS-1];
 
   function automatic string head_differences(logic [511:0] got, logic [511:0] want, int beat);
     string text;
@@ -424,8 +431,8 @@ module kva_engine_tb;
     int candidate;
     if (models_in_reset()) begin
       res_ready <= releasing;
-      result_index <= 0;
-      users_done <= 0;
+      result_index <= user_first_result[restart_user];
+      users_done <= restart_user;
       cand_done <= 0;
       mb_count <= 0;
     end else begin
@@ -437,6 +444,7 @@ module kva_engine_tb;
           fail($sformatf("result beat %0d beyond the %0d expected", result_index, expect_total));
         end else begin
           want = expect_beats[result_index][513:0];
+          result_cycle[result_index] <= cycle;
           user = expect_user[result_index];
           candidate = expect_cand[result_index];
           if (got != want) begin
@@ -751,6 +759,7 @@ module kva_engine_tb;
     user = 0;
     candidate = 0;
     beat = 0;
+    user_first_result[0] = 0;
     for (int i = 0; i < expect_total; i++) begin
       expect_user[i] = user;
       expect_cand[i] = candidate;
@@ -765,6 +774,7 @@ module kva_engine_tb;
         if (!expect_beats[i][512]) fail($sformatf("expect.hex beat %0d: res_user_last without res_last", i));
         user++;
         candidate = 0;
+        user_first_result[user] = i + 1;
       end
     end
     if (user != users) fail($sformatf("expect.hex ends %0d users, desc.hex accepts %0d", user, users));
@@ -1208,7 +1218,141 @@ module kva_engine_tb;
     read_expect(REG_USERS, 32'hFFFF_FFFF, 32'h0, "USERS after rst_n");
   endtask
 
+  // Drop rst_n half a cycle after a given edge and hold it low for a number of edges
+  task automatic core_reset_after(input longint edge_cycle, input int hold);
+    @(negedge clk);
+    while (cycle <= edge_cycle) @(negedge clk);
+    if (cycle != edge_cycle + 1) fail($sformatf("bench: rst_n was due after cycle %0d, but cycle %0d has passed", edge_cycle, cycle - 1));
+    rst_n = 1'b0;
+    #(clk_period * 0.2);
+    if (axi_arvalid || axi_rready || cand_ready || res_valid) begin
+      fail($sformatf("handshake outputs arvalid %0b rready %0b cand_ready %0b res_valid %0b still high after rst_n fell",
+                     axi_arvalid, axi_rready, cand_ready, res_valid));
+    end
+    repeat (hold - 1) @(posedge clk);
+    release_core_reset();
+  endtask
+
+  // Push one user and wait until its history is in
+  task automatic fetch_user(input int user);
+    bit error;
+    push_descriptor(user_desc[user], 1'b0, error);
+    while (r_user_beats[user] < user_hist_beats[user]) @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // Offer candidate beats up to a limit and give the cycle of the last handshake
+  task automatic send_candidates(input int limit, output longint taken);
+    cand_limit = limit;
+    @(negedge clk);
+    while (cand_accepted < limit) @(negedge clk);
+    taken = cand_taken_cycle;
+  endtask
+
+  // The first user short enough to sweep cheaply whose count fills every lane
+  function automatic int sweep_user();
+    for (int u = 0; u < users; u++) begin
+      if (user_length[u] <= 64 && int'(desc[user_desc[u]][63:48]) >= lanes) return u;
+    end
+    return -1;
+  endfunction
+
+  // Hold the source at the restart point, since it starts again from there after a reset
+  function automatic void hold_candidates();
+    cand_limit = desc_first_beat[user_desc[restart_user]];
+  endfunction
+
+  // A short idle reset that brings the models back to restart_user
+  task automatic rewind_models();
+    hold_candidates();
+    assert_core_reset();
+    wait_cycles(1);
+    release_core_reset();
+    wait_cycles(20);
+  endtask
+
+  int sweep_points;
+
+  // One point of the sweep: fetch the user, send LANES candidates so that one
+  // microbatch starts, and drop rst_n a number of cycles after the last candidate
+  // beat. The user then runs whole and every result is checked, and an idle reset
+  // brings the models back for the next point.
+  task automatic sweep_point(input int user, input int offset, input int hold);
+    int beats_out;
+    longint taken;
+
+    fetch_user(user);
+    send_candidates(desc_first_beat[user_desc[user]] + 8 * lanes, taken);
+    hold_candidates();
+    core_reset_after(taken + offset, hold);
+    beats_out = result_index - user_first_result[user];
+    note($sformatf("reset sweep point %0d: rst_n fell %0d cycles after the last candidate beat, held %0d cycles, %0d result beats out",
+                   sweep_points, offset, hold, beats_out));
+    wait_cycles(20);
+
+    // Run the user whole after the reset
+    fetch_user(user);
+    send_candidates(desc_first_beat[user_desc[user] + 1], taken);
+    while (result_index < user_first_result[user + 1]) @(posedge clk);
+    sweep_points++;
+    rewind_models();
+  endtask
+
+  // Sweep rst_n across the end of one microbatch with the design's assertions on
+  task automatic reset_sweep(input int user);
+    int first_beat;
+    int first_result;
+    int holds [4];
+    int window_first;
+    int window_last;
+    int latency_min;
+    int latency_max;
+    longint taken;
+    longint result_delay;
+
+    first_beat = desc_first_beat[user_desc[user]];
+    first_result = user_first_result[user];
+    holds = '{2, 8, 13, 21};
+
+    // Return read data quickly to keep the points short
+    latency_min = ar_latency_min;
+    latency_max = ar_latency_max;
+    ar_latency_min = 10;
+    ar_latency_max = 10;
+
+    // Time the microbatch without a reset
+    fetch_user(user);
+    send_candidates(first_beat + 8 * lanes, taken);
+    while (result_index < first_result + 4 * lanes) @(posedge clk);
+    result_delay = result_cycle[first_result] - taken;
+    note($sformatf("reset sweep: user %0d (n %0d), %0d candidates, first result beat %0d cycles after the last candidate beat",
+                   user, user_length[user], lanes, result_delay));
+    rewind_models();
+
+    // Every cycle from 40 before the first result beat to 2 after it, with the
+    // hold cycling through 2, 8, 13 and 21 cycles
+    window_first = int'(result_delay) - 40;
+    window_last = int'(result_delay) + 2;
+    sweep_points = 0;
+    for (int offset = window_first; offset <= window_last; offset++) begin
+      sweep_point(user, offset, holds[(offset - window_first) % 4]);
+    end
+
+    // Held 8 cycles and falling n + 3 to n + 6 cycles after the last candidate
+    // beat, as the tokens end
+    for (int offset = user_length[user] + 3; offset <= user_length[user] + 6; offset++) begin
+      if (offset < window_first || offset > window_last || holds[(offset - window_first) % 4] != 8) begin
+        sweep_point(user, offset, 8);
+      end
+    end
+
+    ar_latency_min = latency_min;
+    ar_latency_max = latency_max;
+    note($sformatf("reset sweep: %0d points done", sweep_points));
+  endtask
+
   task automatic test_reset_core();
+    int user;
     write_bias_table(1'b0, 1'b0);
 
     // Pass 1, reset while the first history is fetched
@@ -1253,7 +1397,19 @@ module kva_engine_tb;
     while (result_index < 4) @(posedge clk);
     while (cand_accepted % 8 != 4 && cand_accepted < cand_total) @(posedge clk);
     if (cand_accepted >= cand_total) note("bench: every candidate was taken before the results began");
+    user = sweep_user();
+    if (user < 0) begin
+      fail("bench: the case has no user short enough for the reset sweep");
+      user = 0;
+    end
+    restart_user = user;
+    hold_candidates();
     core_reset_event("in mid-candidate");
+
+    // Sweep, then bring the models back to the first user
+    reset_sweep(user);
+    restart_user = 0;
+    rewind_models();
 
     // Pass 4, the whole case without writing the bias table again
     run_case(1'b0);
@@ -1478,6 +1634,8 @@ module kva_engine_tb;
     push_next = 0;
     extra_users = 0;
     arready_hold = 1'b0;
+    restart_user = 0;
+    cand_taken_cycle = 0;
     ar_total = 0;
     r_total = 0;
     results_in_apb_reset = 0;
