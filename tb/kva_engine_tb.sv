@@ -141,6 +141,8 @@ module kva_engine_tb;
   bit    res_stalls;
   bit    check_spacing;
   int    spacing_transition_user;
+  bit    check_handover;
+  bit    hold_first_reads;
 
   // Case data, with a marker bit above every word to see short files
   logic [32:0]  meta [0:7];
@@ -237,6 +239,15 @@ module kva_engine_tb;
   int          inject_beat;
   int          extra_users;
   bit          arready_hold;
+  bit          rdata_hold;
+
+  // Cycles of each user's first and last read beats, and the count of edges
+  // without axi_rvalid up to each, to see whether data was offered in every cycle
+  longint      r_first_cycle [0:MAX_DESC-1];
+  longint      r_last_cycle [0:MAX_DESC-1];
+  longint      r_first_idle [0:MAX_DESC-1];
+  longint      r_last_idle [0:MAX_DESC-1];
+  longint      rvalid_idle_edges;
 
   // The memory decodes address bits 19:6 only, as a 1 MB memory repeats over the
   // address space, while ARADDR is checked in full against the descriptor's base
@@ -275,6 +286,14 @@ module kva_engine_tb;
         for (int u = 0; u < MAX_DESC; u++) begin
           if (u < users + extra_users && index >= (user_base[u] >> 6) && index < (user_base[u] >> 6) + user_hist_beats[u]) begin
             r_user_beats[u] <= r_user_beats[u] + 1;
+            if (r_user_beats[u] == 0) begin
+              r_first_cycle[u] <= cycle;
+              r_first_idle[u] <= rvalid_idle_edges;
+            end
+            if (r_user_beats[u] == user_hist_beats[u] - 1) begin
+              r_last_cycle[u] <= cycle;
+              r_last_idle[u] <= rvalid_idle_edges;
+            end
           end
         end
         if (beat_now == burst_len[head_now]) begin
@@ -285,6 +304,8 @@ module kva_engine_tb;
           beat_now = beat_now + 1;
         end
       end
+
+      if (!axi_rvalid) rvalid_idle_edges <= rvalid_idle_edges + 1;
 
       // Bursts queued before this edge may send
       queued_before = count_now;
@@ -334,7 +355,7 @@ module kva_engine_tb;
       // Offer the next read beat
       if (axi_rvalid && !axi_rready) begin
         axi_rvalid <= 1'b1;
-      end else if (queued_before > 0 && cycle >= burst_due[head_now] && !chance(rgap_percent)) begin
+      end else if (!rdata_hold && queued_before > 0 && cycle >= burst_due[head_now] && !chance(rgap_percent)) begin
         index = (burst_addr[head_now] >> 6) + beat_now;
         axi_rvalid <= 1'b1;
         axi_rlast <= beat_now == burst_len[head_now];
@@ -979,6 +1000,8 @@ module kva_engine_tb;
     res_stalls = 1'b0;
     check_spacing = 1'b0;
     spacing_transition_user = -1;
+    check_handover = 1'b0;
+    hold_first_reads = 1'b0;
     inject_beat = -1;
     case_name = name;
 
@@ -987,10 +1010,12 @@ module kva_engine_tb;
     case (name)
       "workload": begin
         check_spacing = 1'b1;
+        check_handover = 1'b1;
       end
       "user_change": begin
         check_spacing = 1'b1;
         spacing_transition_user = 1;
+        check_handover = 1'b1;
       end
       "stall": begin
         ar_latency_min = 1;
@@ -1003,6 +1028,8 @@ module kva_engine_tb;
       "short": begin
         ar_latency_min = 10;
         ar_latency_max = 10;
+        check_handover = 1'b1;
+        hold_first_reads = 1'b1;
       end
       "reset_core", "reset_apb": begin
         case_name = "reset";
@@ -1028,15 +1055,59 @@ module kva_engine_tb;
     endcase
   endtask
 
+  // Hold read data back until both of the first users' requests are in, then
+  // offer it in every cycle, so that the second user's first beat waits at the
+  // first user's end
+  task automatic hold_reads_for_two_users();
+    longint deadline;
+    rdata_hold = 1'b1;
+    while (ar_total == 0) @(posedge clk);
+    deadline = cycle + 5000;
+    while (ar_total < 2 && cycle < deadline) @(posedge clk);
+    if (ar_total < 2) fail("user 1's read request was not issued within 5000 cycles while user 0 waited for data");
+    wait_cycles(10);
+    note("read requests of users 0 and 1 accepted, read data offered in every cycle");
+    rdata_hold = 1'b0;
+  endtask
+
+  // At a user's end axi_rready falls one beat early, so the next user's first
+  // beat is taken two cycles after the last beat of the one before
+  task automatic check_read_handover(input int first, input int second);
+    longint gap;
+    if (r_user_beats[first] != user_hist_beats[first] || r_user_beats[second] == 0) begin
+      fail($sformatf("bench: users %0d and %0d were not both read, so the hand-over was not measured", first, second));
+      return;
+    end
+    if (r_first_idle[second] != r_last_idle[first]) begin
+      fail($sformatf("bench: axi_rvalid fell between users %0d and %0d, so the hand-over was not measured at full rate",
+                     first, second));
+      return;
+    end
+    gap = r_first_cycle[second] - r_last_cycle[first];
+    note($sformatf("read hand-over: user %0d's first beat taken %0d cycles after user %0d's last, with axi_rvalid high throughout",
+                   second, gap, first));
+    if (gap != 2) begin
+      fail($sformatf("user %0d's first read beat was taken %0d cycles after user %0d's last with axi_rvalid high throughout, not 2",
+                     second, gap, first));
+    end
+  endtask
+
   task automatic test_standard();
+    if (hold_first_reads) begin
+      fork
+        hold_reads_for_two_users();
+      join_none
+    end
     run_case(1'b1);
     finish_checks(32'h0, users);
+    if (check_handover) check_read_handover(0, 1);
   endtask
 
   task automatic test_workload();
     real rate;
     run_case(1'b1);
     finish_checks(32'h0, users);
+    if (check_handover) check_read_handover(0, 1);
 
     // Count whole microbatch periods, from the first result to the first beat of the last microbatch
     if (mb_count > 1 && mb_first_cycle[mb_count - 1] > mb_first_cycle[0]) begin
@@ -1634,6 +1705,8 @@ module kva_engine_tb;
     push_next = 0;
     extra_users = 0;
     arready_hold = 1'b0;
+    rdata_hold = 1'b0;
+    rvalid_idle_edges = 0;
     restart_user = 0;
     cand_taken_cycle = 0;
     ar_total = 0;
