@@ -1156,6 +1156,101 @@ module kva_engine_tb;
     finish_checks(32'h0, users);
   endtask
 
+  // A candidate beyond the count sets ERR.cand_count as soon as it arrives. The
+  // bench allows 16 cycles from its eighth beat to the start of the ERR read, for
+  // the pin register, beats still queued for the 256-bit tile path at two cycles
+  // each, and the framing and register stages.
+  localparam int CAND_COUNT_CYCLES = 16;
+
+  // Watch irq for its first rise
+  bit     irq_watch;
+  longint irq_rise_cycle;
+
+  always @(posedge clk) begin
+    if (irq_watch && irq && irq_rise_cycle < 0) irq_rise_cycle <= cycle;
+  end
+
+  // The user of a count of one whose second well-framed candidate carries its end
+  function automatic int beyond_count_user();
+    int d;
+    int b;
+    for (int u = 0; u < users; u++) begin
+      d = user_desc[u];
+      b = desc_first_beat[d];
+      if (desc[d][63:48] == 16'd1 && desc_first_beat[d + 1] - b == 16 && cand_beats[b + 7][513:512] == 2'b01
+          && cand_beats[b + 15][513:512] == 2'b11) return u;
+    end
+    return -1;
+  endfunction
+
+  // Move that user's end onto a copy of the candidate beyond the count, sent
+  // later, so that the error has to show before the user ends
+  task automatic delay_user_end(input int user);
+    int d;
+    int b;
+    d = user_desc[user];
+    b = desc_first_beat[d] + 16;
+    for (int i = cand_total - 1; i >= b; i--) cand_beats[i + 8] = cand_beats[i];
+    for (int i = 0; i < 8; i++) cand_beats[b + i] = cand_beats[b - 8 + i];
+    cand_beats[b - 1][513] = 1'b0;
+    cand_total += 8;
+    for (int i = d + 1; i <= desc_count; i++) desc_first_beat[i] += 8;
+  endtask
+
+  // A candidate beyond the count sets ERR.cand_count and irq long before the user's end
+  task automatic check_beyond_count(input int user);
+    int first_beat;
+    int irq_cycles;
+    longint taken;
+
+    first_beat = desc_first_beat[user_desc[user]];
+
+    // Users with too few candidates have ended by now
+    @(negedge clk);
+    while (cand_accepted < first_beat) @(negedge clk);
+    wait_cycles(CAND_COUNT_CYCLES);
+    read_expect(REG_ERR, ERR_CAND_COUNT, ERR_CAND_COUNT, "ERR.cand_count after users with too few candidates");
+    write_ok(REG_ERR, ERR_CAND_COUNT);
+    read_expect(REG_ERR, ERR_CAND_COUNT, 32'h0, "ERR.cand_count after write-one-to-clear");
+    write_ok(REG_IRQ_EN, ERR_CAND_COUNT);
+    expect_irq(1'b0, "cand_count alone enabled and clear");
+
+    // The first candidate reaches the count of one and its result leaves
+    cand_limit = first_beat + 8;
+    while (users_done <= user) @(posedge clk);
+    read_expect(REG_ERR, ERR_CAND_COUNT, 32'h0, "ERR.cand_count after a candidate within the count");
+    expect_irq(1'b0, "after a candidate within the count");
+
+    // The second candidate is beyond the count, and the user's end is held back
+    irq_rise_cycle = -1;
+    irq_watch = 1'b1;
+    send_candidates(first_beat + 16, taken);
+    note($sformatf("user %0d: candidate beyond the count taken, the user's end held back", user));
+    while (cycle < taken + CAND_COUNT_CYCLES) @(posedge clk);
+    read_expect(REG_ERR, ERR_CAND_COUNT, ERR_CAND_COUNT,
+                $sformatf("ERR.cand_count read from %0d cycles after a candidate beyond the count", CAND_COUNT_CYCLES));
+    while (cycle < taken + 200) @(posedge clk);
+    irq_watch = 1'b0;
+    if (cand_accepted != first_beat + 16) fail("bench: the user's end was not held back");
+
+    // irq follows a change within three pclk cycles
+    irq_cycles = CAND_COUNT_CYCLES + int'(4.0 * pclk_period / clk_period + 0.999);
+    if (irq_rise_cycle < 0) begin
+      fail("irq with cand_count enabled stayed low for 200 cycles after a candidate beyond the count");
+    end else begin
+      note($sformatf("irq rose %0d cycles after the candidate beyond the count", irq_rise_cycle - taken));
+      if (irq_rise_cycle - taken > irq_cycles) begin
+        fail($sformatf("irq rose %0d cycles after a candidate beyond the count, later than %0d", irq_rise_cycle - taken, irq_cycles));
+      end
+    end
+    read_expect(REG_ERR, ERR_CAND_COUNT, ERR_CAND_COUNT, "ERR.cand_count 200 cycles after a candidate beyond the count");
+
+    // Send the user's end
+    write_ok(REG_IRQ_EN, 32'h7F);
+    cand_limit = cand_total;
+    note($sformatf("user %0d: the user's end sent", user));
+  endtask
+
   // Rejected pushes, an error response, malformed candidates, irq and a full queue
   task automatic test_errors();
     bit error;
@@ -1164,6 +1259,11 @@ module kva_engine_tb;
     int level;
     int pushed;
     int last_user;
+    int beyond_user;
+
+    beyond_user = beyond_count_user();
+    if (beyond_user < 0) fail("bench: the case has no user of count one with a candidate beyond it");
+    else delay_user_end(beyond_user);
 
     write_ok(REG_IRQ_EN, 32'h7F);
     expect_irq(1'b0, "nothing pending");
@@ -1192,12 +1292,13 @@ module kva_engine_tb;
       push_next = d + 1;
     end
 
-    // The rest run as usual
-    cand_limit = cand_total;
+    // The rest run as usual, apart from the user's end held back
+    cand_limit = beyond_user >= 0 ? desc_first_beat[user_desc[beyond_user]] : cand_total;
     push_abort = 1'b0;
     fork
       push_from(push_next);
     join_none
+    if (beyond_user >= 0) check_beyond_count(beyond_user);
     while (r_total <= inject_beat) @(posedge clk);
     note("SLVERR response given");
     wait_results(expect_total);
@@ -1709,6 +1810,8 @@ module kva_engine_tb;
     rvalid_idle_edges = 0;
     restart_user = 0;
     cand_taken_cycle = 0;
+    irq_watch = 1'b0;
+    irq_rise_cycle = -1;
     ar_total = 0;
     r_total = 0;
     results_in_apb_reset = 0;
