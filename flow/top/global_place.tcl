@@ -12,40 +12,6 @@ proc is_register {inst} {
   return [expr {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL"}]
 }
 
-# Registers reached from a net through logic, and whether it reaches a tile pin
-proc registers_after {net} {
-  set found {}
-  set to_tile 0
-  set queue [list $net]
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $::tile_cell} {
-        set to_tile 1
-      } elseif {[is_register $inst]} {
-        dict set found $inst 1
-      } elseif {[dict size $seen] < 64} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return [list [dict keys $found] $to_tile]
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -55,43 +21,29 @@ proc output_net {inst} {
   return "NULL"
 }
 
-# Next register stage of the through-bus: new registers fed by a stage that feed no tile pin
-proc next_stage {stage earlier} {
-  set next [dict create]
-  foreach inst $stage {
-    set net [output_net $inst]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach register [lindex [registers_after $net] 0] {
-      dict set next $register 1
-    }
-  }
-  set through {}
-  foreach register [dict keys $next] {
-    if {[lsearch -exact $earlier $register] >= 0} {
-      continue
-    }
-    set net [output_net $register]
-    if {$net ne "NULL" && ![lindex [registers_after $net] 1]} {
-      lappend through $register
+# Find the through-bus stages of the fetch and control buses by name. The west stage
+# takes the fetch bus's first stage, the control bus's first stage and its pad for the
+# west columns; the east stage takes the second stages. Traced from the ports instead,
+# the candidate input's own buffer was taken for the west stage and its bus register
+# for the east stage, and the control bus's stages were left to wire length: the
+# candidate bus ran out to 640 um and back, column 0's tap sat 230 um east of its pins,
+# tile 4's start inputs missed setup by 13.1 ps, and the B0 ECO then met 440 hold misses
+# at that tap and a 60 ps setup miss on the candidate bus (runs R130, R132).
+proc spine_stage {sides} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set gated_register "u_(fetch|cand)_($sides)\\."
+    set register "\[a-z_\]+_($sides)(_\[a-z\]+)?\[\\\[\\\$\]"
+    if {[regexp "^u_fetch_spine\\.($gated_register|$register)" $name]} {
+      lappend found $inst
     }
   }
-  return $through
+  return $found
 }
-
-# Find the fetch and candidate through-bus registers from their ports
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-  if {[string match {axi_rdata*} [$bterm getName]] || [string match {cand_data*} [$bterm getName]]} {
-    foreach register [lindex [registers_after [$bterm getNet]] 0] {
-      dict set port_registers $register 1
-    }
-  }
-}
-set west_stage [next_stage [dict keys $port_registers] [dict keys $port_registers]]
-set east_stage [next_stage $west_stage [concat [dict keys $port_registers] $west_stage]]
-puts "place: [dict size $port_registers] port registers, [llength $west_stage] west and [llength $east_stage] east through-bus registers"
+set west_stage [spine_stage {west|pad}]
+set east_stage [spine_stage east]
+puts "place: [llength $west_stage] west and [llength $east_stage] east through-bus cells"
 
 # Hold the two through-bus stages where the plan puts them, since wire length alone left
 # the west stage beside the port registers and the east stage short of the east half.
