@@ -1322,3 +1322,123 @@ view is an estimate.
      - 
      - 
      - ``r25-closure-10.rst``
+   * - R129
+     - tile
+     - whole run in the default folder on the tile rebuilt with the mended assertions: SIGNOFF PASS, 29 passed
+     - +21.1
+     - 0
+     - +9.0 (FF)
+     - 
+     - 0
+     - 7,287
+     - ``r26-interface-faults.rst``
+   * - R130
+     - engine
+     - layout on the RTL that mends the three interface faults, flow unchanged
+     - -13.1
+     - -0.038
+     - +7.8 (FF)
+     - 
+     - 0
+     - 15,516
+     - ``r26-interface-faults.rst``
+   * - R131
+     - engine
+     - trial: each column's control tap fenced under its pins; stopped after the first ECO round
+     - -199.5 (after the tree)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26-interface-faults.rst``
+   * - R132
+     - engine
+     - B0 ECO on R130: 440 hold misses at column 0's tap, candidate bus -59.8 ps
+     - -59.8
+     - -0.788
+     - -21.7 (FF, B0)
+     - 
+     - 0
+     - 
+     - ``r26-interface-faults.rst``
+   * - R133
+     - engine
+     - trial: the outer columns' taps fenced
+     - -37.1
+     - -0.274
+     - +8.9 (FF)
+     - 
+     - 0
+     - 15,463
+     - ``r26-interface-faults.rst``
+   * - R134
+     - engine
+     - through-bus stages found by name, control bus fenced with them (8bd361e)
+     - -5.5
+     - -0.030
+     - +6.0 (FF)
+     - 
+     - 0
+     - 15,013
+     - ``r26-interface-faults.rst``
+   * - R135
+     - engine
+     - sign-off's function checks on the new RTL and bench: 5 passed (partial run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26-interface-faults.rst``
+   * - R136
+     - tile
+     - B0 tile's whole run: SIGNOFF PASS, 30 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26-interface-faults.rst``
+   * - R137
+     - engine
+     - B0 ECO on R134: 916 changed, 1 pin over 80 ps
+     - -5.7
+     - -0.035
+     - +1.5 (FF, B0, shift)
+     - 
+     - 0
+     - 15,061
+     - ``r26-interface-faults.rst``
+   * - R138
+     - engine
+     - whole run with --record on R134: killed by the kernel for memory during drc, 12 checks passed before it, no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26-interface-faults.rst``
+   * - R139
+     - engine
+     - B0 top on R137 beside R138, every check but function and drc: 8 passed, stopped at grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26-interface-faults.rst``
+   * - R140
+     - engine
+     - on R134 with --record, every check but the function checks and drc, alone: running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26-interface-faults.rst``
