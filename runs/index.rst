@@ -1434,7 +1434,7 @@ view is an estimate.
      - ``r26-interface-faults.rst``
    * - R140
      - engine
-     - on R134 with --record, every check but the function checks and drc, alone: running when recorded
+     - on R134 with --record, every check but the function checks and drc, alone: slack open (-5.5 ps, 11 ends), 13 passed, 10 still running when recorded
      - 
      - 
      - 

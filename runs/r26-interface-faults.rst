@@ -154,7 +154,10 @@ SLVT share of cells                     14.08%          16.80%
 
 The B0 netlists of the tile and the top are equivalent to the RTL
 (EQUIVALENT, exit 0, both), and the scan shift simulation passes through
-the B0 tile's 16 chains (8,594 flops). The B0 tile ECO is R107's: 103
+the B0 tile's 16 chains (8,594 flops) and through the B0 engine's 16 chains
+across the top and all eight tiles (``SCAN PASS 16 chains, 89057 flops and 2
+lockup latches``, 116 minutes of its 120-minute limit beside the sign-off
+runs). The B0 tile ECO is R107's: 103
 instances changed, largest move 0.054 um.
 
 Flat timing
@@ -253,9 +256,20 @@ Sign-off runs
   lvs and crossings passed; it was stopped at grid so that R140 could run
   alone.
 * R140: the top on R134 with every check but the function checks (which
-  R135 and R138 passed) and drc, ``--record``, alone: lock, size,
-  structure, equiv, rtl, placement and lvs had passed when this record was
-  written; the rest was still running.
+  R135 and R138 passed) and drc, ``--record``, alone. When this record was
+  written, after 2 hours 10 minutes, lock, size, structure, equiv, rtl,
+  placement, lvs, grid, crossings, macros, electrical (28 of 28 items),
+  parasitics and corners had passed, and slack was open on its listed row::
+
+      OPEN  slack        52 of 54 items passed, 6606 s
+        fail setup/func/SS: -0.005537 ns (at least 0), axi_rdata[466] to
+          u_axi_reader.beat_data[466]$_DFF_P_/D; 11 of 45270 endpoints miss,
+          by 0.02835 ns in all
+        fail setup/capture/SS: the same
+
+  Hold is met in every mode and corner. Routing, power, ir, clocks, sdc,
+  constrained, exceptions, levels, goals and record were still running, so
+  ``runs/signoff.csv`` keeps R123's row.
 
 Not run
 -------

@@ -30,8 +30,10 @@ at FF in A0, the B0 ECO changing 103 of the tile's instances. The top (R134)
 misses setup by 5.5 ps at SS at the AXI read data inputs and `axi_rready`
 and meets hold (+6.0 ps at FF); its whole sign-off run (R138) was killed by
 the machine's memory limit after 12 checks had passed, and the run of every
-check but the function checks and drc (R140) was still running when this
-was written. The B0 ECO of
+check but the function checks and drc (R140) found slack open on its listed
+row (-5.5 ps at SS, 11 of 45,270 ends, hold met everywhere) and 13 checks
+passing, electrical among them, with 10 checks still running when this was
+written. The B0 ECO of
 the top (R137) changes 916 instances within the tile's budget of 2,106,
 keeps every move within 5 um, leaves its netlists equivalent to the RTL,
 meets hold with the 10 ps uncertainty and leaves 1 data pin over 80 ps, and
@@ -57,14 +59,14 @@ estimates.
 | B0 tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 30 checks pass (frozen and electrical at 80 ps among them); release run R107 | R136, R107 | met |
 | B0 top: sign-off | SIGNOFF PASS | on R137, every check but the function checks and drc, stopped at grid: lock, size, structure, equiv, rtl, frozen, lvs and crossings pass | R139 | open |
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R129 | met |
-| top: sign-off | SIGNOFF PASS | whole run with `--record` killed by the machine's memory limit during drc, after 12 checks had passed (bench, gatesim, mutants, equiv, rtl among them); every check but the function checks and drc, with `--record`: running | R138, R140 | open |
-| core clock at SS, top, sign-off slack | setup and hold met | flow's report: setup -5.5 ps at SS, 11 ends (AXI read data inputs and `axi_rready`, TNS 0.030 ns); hold +18.7 ps at SS and +6.0 ps at FF | R134 | open |
+| top: sign-off | SIGNOFF PASS | whole run with `--record` killed by the machine's memory limit during drc, after 12 checks had passed (bench, gatesim, mutants, equiv, rtl among them); every check but the function checks and drc, with `--record`: slack open, 13 checks pass (lvs, grid, electrical, equiv, rtl among them), routing, power, ir, clocks, sdc and the rest still running when recorded, so `runs/signoff.csv` keeps R123's row | R138, R140 | open |
+| core clock at SS, top, sign-off slack | setup and hold met | setup -5.5 ps at SS in func and capture, 11 of 45,270 ends (AXI read data inputs and `axi_rready`, TNS 0.028 ns); hold met in every mode and corner | R140 | open |
 | flat timing across the tiles, every mode | met | setup -9.4 ps at SS (func: core reset to `axi_rready`), hold -12.5 ps at SS and -17.2 ps at FF on port paths, whose flat reference stands 23 ps before the top's; register to register paths meet setup (+3.1 ps) and hold (+15.8 ps at FF); scan inputs' checks cut in func and capture by a proof in the script | R134 | open |
 | router violations, tile and top | none | 0 and 0 | R62, R134 | met |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R65, R85 | met |
-| max transition, data / clock | 120 / 60 ps | tile: sign-off's electrical passes; top: the mending stage finds no data pin over 120 ps; sign-off's electrical on R134 running | R129, R134 | open |
+| max transition, data / clock | 120 / 60 ps | sign-off's electrical items pass at both levels (top: 28 of 28) | R129, R140 | met |
 | static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R129 | met, estimate |
-| static IR drop, top | 2% | sign-off's ir on R134 running (R123 on R122 passed) | R140 | open |
+| static IR drop, top | 2% | sign-off's ir on R134 still running when recorded (R123 on R122 passed) | R140 | open |
 | cells, eight tiles and top | about 320,000 | 325,241 synthesized (8 x 35,702 and 39,625) | R130 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 63.1% routed | R62 | met |
@@ -79,7 +81,7 @@ estimates.
 | mutants | 26 of 30, 14 of 20 | pass at both levels; four survivors at the engine, argued unobservable at one lane and the specified clocks | R129, R135 | met |
 | gate-level simulation | every run from every start | 22 of 22 at both levels | R129, R138 | met |
 | equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels; equivalence proves the A0 top and both B0 netlists | R129, R140, R137 | met |
-| scan shift through every chain | every flop | tile and B0 tile: 16 chains, 8,594 flops; B0 engine on R137: running (6,000 of 6,581 shift cycles); the A0 engine's simulation was not run on R134 | R137 | open |
+| scan shift through every chain | every flop | tile and B0 tile: 16 chains, 8,594 flops; B0 engine on R137: 16 chains through the top and all eight tiles, 89,057 flops and 2 lockup latches, SCAN PASS; the A0 engine's simulation on R134 was started too late to finish in this round | R137 | open |
 | no control output unknown after reset | none | none (four-state check on the new RTL) | R135 | met |
 | DRC, LVS, tile and top | clean | tile: both pass; top: lvs passes, drc not run on R134 (R123 on R122 passed) | R129, R140 | open |
 | B0 ECO, tile | 10 ps hold, 80 ps data slew, at most 4% changed, none moved over 5 um | 103 changed (budget 2,106), largest move 0.054 um; equivalence and scan pass; signed off | R136 | met |
@@ -96,11 +98,11 @@ Closed: the specification, interface and design review; the reference model
 and its cases; the RTL of both levels at full size with `LANES` = 1; the
 self-checking bench, its mutants and coverage; synthesis of both levels;
 floorplan, power grid, scan, placement, clock tree, routing and GDS of both
-levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); the top's size, structure, equiv, rtl, placement and lvs in
-sign-off (R140), and its bench, gatesim, crossings and mutants (R138); the
+levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); the top's size, structure, equiv, rtl, placement, lvs, grid, crossings,
+macros, electrical, parasitics and corners in sign-off (R140), and its bench, gatesim, crossings and mutants (R138); the
 tile's outline and utilization; the SLVT share and B0 exposure of both
 levels; the throughput goal at one lane; the B0 ECO of the tile; the B0 ECO
-of the top within the change budget, with its equivalence; the hand-off
+of the top within the change budget, with its equivalence and scan shift; the hand-off
 views of both revisions (rebuilt on R134 and R137).
 
 Open, each listed in `signoff/pending` with its figure and cause: the top's
@@ -166,8 +168,9 @@ and the cell-mix and B0 exposure checks. It fails on any miss that
 `signoff/pending` does not list. CI runs these in three lanes side by side,
 each taking its steps in turn, so that at most 15 threads run at once: the
 layout (8), the checks that read it (4) and sign-off's function checks (3).
-The last run of `.ci/run` on record passed in 24.2 minutes (1,454 s), from a
-fresh clone of commit 5d245e0 with an empty build folder on this machine.
+The last run of `.ci/run` on record passed in 30.5 minutes (1,827 s), from a
+fresh clone of commit be17331 with an empty build folder on this machine,
+while a sign-off run of the top was going on beside it.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off
 command's whole run at the tile and then at the top, and then the project's
