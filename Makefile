@@ -102,7 +102,7 @@ check-floorplan: tile-check-floorplan top-check
 # Slack and router markers of each routed level, met or within its row in signoff/pending
 check-slack: build/kva_tile/final.def build/kva_engine/reports/final_report.done
 	$(PYTHON) scripts/check_slack.py --log build/kva_tile/logs/5_2_route.log --key kva_tile-routed-slack
-	$(PYTHON) scripts/check_slack.py --log build/kva_engine/logs/6_10_report.log --key kva_engine-routed
+	$(PYTHON) scripts/check_slack.py --log build/kva_engine/logs/6_11_report.log --key kva_engine-routed
 
 check-markers: build/kva_tile/final.def build/kva_engine/final.odb
 	$(PYTHON) scripts/check_route.py --log build/kva_tile/logs/5_2_route.log --key kva_tile-router-markers
