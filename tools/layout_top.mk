@@ -4,7 +4,8 @@
 #   make -f tools/layout_top.mk top-check        floorplan and scan check on the placed top
 #   make -f tools/layout_top.mk top-image        picture of the placed top
 #   make -f tools/layout_top.mk top-cts          clock tree, repair behind it and hold repair in shift
-#   make -f tools/layout_top.mk top-route        global and detailed route, hold-cell recovery, clean-up, fill, final views
+#   make -f tools/layout_top.mk top-route        global and detailed route, hold-cell recovery, clean-up, fill,
+#                                                threshold-voltage swap, final views
 #   make -f tools/layout_top.mk top-gds          GDS with the tile's layout merged in
 #   make -f tools/layout_top.mk top-route-image  picture of the routed top
 
@@ -154,15 +155,23 @@ $(TOP_RESULTS)/6_7_finish.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_7_finish.o
 $(TOP_RESULTS)/6_8_mend.odb: flow/top/mend.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_7_finish.spef
 	$(call top_stage,flow/top/mend.tcl,6_8_mend,STAGE_FROM=6_7_finish STAGE_TO=6_8_mend)
 
-$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_8_mend.odb
-	$(call top_stage,flow/top/finish.tcl,6_9_finish,STAGE_FROM=6_8_mend STAGE_TO=final)
+$(TOP_RESULTS)/6_9_finish.odb $(TOP_RESULTS)/6_9_finish.def $(TOP_RESULTS)/6_9_finish.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_8_mend.odb
+	$(call top_stage,flow/top/finish.tcl,6_9_finish,STAGE_FROM=6_8_mend STAGE_TO=6_9_finish)
+
+$(TOP_RESULTS)/6_9_finish.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_9_finish.odb
+	$(call top_extract,6_9_finish)
+
+# Take the cells of the paths that the finished routes leave under the setup target to a
+# lower threshold voltage, with the same outlines, and write the final views
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/vt_swap.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_9_finish.spef
+	$(call top_stage,flow/top/vt_swap.tcl,6_10_swap,STAGE_FROM=6_9_finish STAGE_TO=final)
 
 $(TOP_RESULTS)/final.spef: flow/top/extract.tcl $(TOP_RESULTS)/final.odb
 	$(call top_extract,final)
 
 # Final timing on the extracted routes
 $(TOP_RESULTS)/reports/final_report.done: flow/top/final_report.tcl $(TOP_COMMON) $(TOP_RESULTS)/final.spef
-	$(call top_stage,flow/top/final_report.tcl,6_10_report)
+	$(call top_stage,flow/top/final_report.tcl,6_11_report)
 
 # Merge the cells' and the tile's layouts into the routed DEF
 top-gds: $(TOP_RESULTS)/final.gds
