@@ -142,19 +142,36 @@ $(B0_TOP)/6_8_mend.odb: flow/top/mend.tcl $(TOP_COMMON) $(B0_TOP)/6_7_finish.spe
 $(B0_TOP)/6_9_finish.odb $(B0_TOP)/6_9_finish.def $(B0_TOP)/6_9_finish.v &: flow/b0/top_finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(B0_TOP)/6_8_mend.odb
 	$(call b0_top_stage,flow/b0/top_finish.tcl,6_9_finish,STAGE_FROM=6_8_mend STAGE_TO=6_9_finish)
 
-# The A0 top's threshold-voltage swap on the finished routes, against the B0 targets
+# A third mending pass: on the A0 top with its threshold-voltage swap, the second pass's
+# routes left 4 data pins over 80 ps, two of them at 110 ps on nets round the mended
+# spot in the spine (run R143)
 $(B0_TOP)/6_9_finish.spef: flow/b0/extract.tcl $(B0_TOP)/6_9_finish.def $(B0_TILE)/kva_tile.lef
 	$(call b0_extract,$(B0_TOP)/6_9_finish.def,$@,$(B0_TILE)/kva_tile.lef)
 
-$(B0_TOP)/final.odb $(B0_TOP)/final.def $(B0_TOP)/final.v &: flow/top/vt_swap.tcl $(TOP_COMMON) $(B0_TOP)/6_9_finish.spef
-	$(call b0_top_stage,flow/top/vt_swap.tcl,6_10_swap,STAGE_FROM=6_9_finish STAGE_TO=final)
+$(B0_TOP)/6_10_mend.odb: flow/top/mend.tcl $(TOP_COMMON) $(B0_TOP)/6_9_finish.spef
+	$(call b0_top_stage,flow/top/mend.tcl,6_10_mend,STAGE_FROM=6_9_finish STAGE_TO=6_10_mend)
+
+$(B0_TOP)/6_11_finish.odb $(B0_TOP)/6_11_finish.def $(B0_TOP)/6_11_finish.v &: flow/b0/top_finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(B0_TOP)/6_10_mend.odb
+	$(call b0_top_stage,flow/b0/top_finish.tcl,6_11_finish,STAGE_FROM=6_10_mend STAGE_TO=6_11_finish)
+
+# The A0 top's threshold-voltage swap on the finished routes, against the B0 targets
+$(B0_TOP)/6_11_finish.spef: flow/b0/extract.tcl $(B0_TOP)/6_11_finish.def $(B0_TILE)/kva_tile.lef
+	$(call b0_extract,$(B0_TOP)/6_11_finish.def,$@,$(B0_TILE)/kva_tile.lef)
+
+$(B0_TOP)/6_12_swap.odb $(B0_TOP)/6_12_swap.def $(B0_TOP)/6_12_swap.v &: flow/top/vt_swap.tcl $(TOP_COMMON) $(B0_TOP)/6_11_finish.spef
+	$(call b0_top_stage,flow/top/vt_swap.tcl,6_12_swap,STAGE_FROM=6_11_finish STAGE_TO=6_12_swap)
+
+# Drivers of the data pins still over 80 ps to a lower threshold voltage, on the same
+# routes, and the final views
+$(B0_TOP)/final.odb $(B0_TOP)/final.def $(B0_TOP)/final.v &: flow/b0/slew_swap.tcl $(TOP_COMMON) $(B0_TOP)/6_12_swap.odb
+	$(call b0_top_stage,flow/b0/slew_swap.tcl,6_13_slew,STAGE_FROM=6_12_swap STAGE_TO=final STAGE_SPEF=$(abspath $(B0_TOP))/6_11_finish.spef)
 
 # Run one stage of the B0 top: $(1) script, $(2) stage, $(3) settings for its environment
 define b0_top_stage
 	@mkdir -p $(B0_TOP)/logs
 	@echo "b0: top $(2), log in $(B0_TOP)/logs/$(2).log"
 	$(B0_TOP_ENV) $(3) $(LAYPNR) -exit $(1) > $(B0_TOP)/logs/$(2).log 2>&1 || { tail -20 $(B0_TOP)/logs/$(2).log; exit 1; }
-	@grep -E "^(figures|eco:|finish:|mend:|swap:)" $(B0_TOP)/logs/$(2).log || true
+	@grep -E "^(figures|eco:|finish:|mend:|swap:|slew:)" $(B0_TOP)/logs/$(2).log || true
 endef
 
 $(B0_TOP)/final.spef: flow/b0/extract.tcl $(B0_TOP)/final.def $(B0_TILE)/kva_tile.lef
