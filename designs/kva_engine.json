@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=random",
       "+test=random +seed=7 +pclk_ns=10.003",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/specification.rst",

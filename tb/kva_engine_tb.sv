@@ -1005,8 +1005,9 @@ module kva_engine_tb;
     inject_beat = -1;
     case_name = name;
 
-    // Run APB at 2.5 ns to shorten the 512 bias writes, except where the APB reset is tested
-    pclk_period = name == "reset_apb" ? 10.0 : 2.5;
+    // Run APB at 2.5 ns to shorten the 512 bias writes, except where the APB reset and
+    // the reset window are tested
+    pclk_period = name == "reset_apb" || name == "reset_window" ? 10.0 : 2.5;
     case (name)
       "workload": begin
         check_spacing = 1'b1;
@@ -1039,6 +1040,9 @@ module kva_engine_tb;
       "errors", "bias": begin
         ar_latency_min = 20;
         ar_latency_max = 100;
+      end
+      "reset_window": begin
+        case_name = "short";
       end
       "random", "registers": begin
         if (name == "registers") case_name = "short";
@@ -1678,6 +1682,194 @@ module kva_engine_tb;
     read_expect(REG_USERS, 32'hFFFF_FFFF, 32'h0, "USERS after rst_n");
   endtask
 
+  // An access first sampled at the first pclk edge after rst_n rises may still be
+  // refused, if that edge comes within this many clk cycles of the rise
+  localparam int RESET_SEEN_CYCLES = 10;
+
+  // Value held in DESC_LEN before each reset, which the reset clears
+  localparam logic [31:0] WINDOW_OLD_LENGTH = 32'h155;
+
+  int     window_trials;
+  int     window_refused_after_rise;
+  int     window_served_in_window;
+  int     window_after_window;
+  int     window_longest;
+
+  // Run one access whose apb_psel is first sampled at the next pclk edge. The inputs
+  // change a quarter cycle after an edge and apb_pready is read mid-cycle, so that the
+  // sampling edge does not depend on how the simulator orders events at an edge.
+  task automatic apb_access_sampled(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                    output logic [31:0] read_data, output bit error, output int cycles,
+                                    output realtime sampled_at);
+    #(pclk_period * 0.25);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : 32'h0;
+    @(posedge pclk);
+    sampled_at = $realtime;
+    #(pclk_period * 0.25);
+    apb_penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      #(pclk_period * 0.5);
+      cycles++;
+      if (cycles > apb_timeout) begin
+        fail($sformatf("APB access to 0x%03h never completed", address));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end while (!apb_pready);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+
+    // The transfer ends at the next edge
+    @(posedge pclk);
+    cycles++;
+    #(pclk_period * 0.25);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    last_progress = cycle;
+
+    // Leave apb_end_time as it is, so that the next apb_access waits for an edge.
+    // Started at once, its edge-driven apb_penable reaches the design without a
+    // setup phase.
+  endtask
+
+  // Pulse rst_n low for a number of clk cycles so that the first pclk edge after its
+  // rise comes edge_delay later, and run one DESC_LEN access first sampled at
+  // edge_offset edges from that edge
+  task automatic window_trial(input int hold, input real edge_delay, input int edge_offset, input bit write);
+    logic [31:0] data;
+    logic [31:0] length;
+    logic [31:0] new_length;
+    bit error;
+    bit refused;
+    int cycles;
+    int readback_cycles;
+    int lead;
+    realtime start;
+    realtime fall_time;
+    realtime rise_time;
+    realtime sampled_at;
+    realtime unused_time;
+    real after_fall;
+    real after_rise;
+    string kind;
+    string outcome;
+
+    apb_lock();
+    new_length = 32'h200 | 32'(window_trials);
+    kind = write ? "write" : "read";
+
+    // Load a value that the reset must clear
+    @(posedge pclk);
+    apb_access_sampled(1'b1, REG_DESC_LEN, WINDOW_OLD_LENGTH, data, error, readback_cycles, unused_time);
+    if (error) fail("DESC_LEN write before the reset ended with apb_pslverr");
+
+    // Place the pulse and the access
+    @(posedge pclk);
+    start = $realtime;
+    lead = int'($ceil((real'(hold) * clk_period + edge_delay) / pclk_period)) + 2;
+    rise_time = start + lead * pclk_period - edge_delay;
+    fall_time = rise_time - real'(hold) * clk_period;
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #(rise_time - $realtime);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (lead + edge_offset - 1) @(posedge pclk);
+        apb_access_sampled(write, REG_DESC_LEN, new_length, data, refused, cycles, sampled_at);
+      end
+    join
+    after_fall = sampled_at - fall_time;
+    after_rise = sampled_at - rise_time;
+    if (cycles > window_longest) window_longest = cycles;
+
+    // Read DESC_LEN back once the APB side can no longer see the reset
+    while ($realtime < rise_time + RESET_SEEN_CYCLES * clk_period) @(posedge pclk);
+    apb_access_sampled(1'b0, REG_DESC_LEN, 32'h0, length, error, readback_cycles, unused_time);
+    if (error) fail("DESC_LEN read back after the reset ended with apb_pslverr");
+    apb_unlock();
+
+    if (refused) outcome = "apb_pslverr";
+    else outcome = "completed";
+    note($sformatf("reset window: rst_n low %0d cycles, %s first sampled %0.2f ns after the rise (%0.2f ns after the fall): %s in %0d pclk cycles, DESC_LEN then 0x%03h",
+                   hold, kind, after_rise, after_fall, outcome, cycles, length));
+
+    // While rst_n is low, from one pclk cycle after it fell, the access is refused
+    if (after_rise <= 0.0 && after_fall >= pclk_period && !refused) begin
+      fail($sformatf("%s first sampled %0.2f ns after rst_n fell, while it was low, ended without apb_pslverr", kind, after_fall));
+    end
+
+    // Beyond the window the access is not refused
+    if (after_rise > RESET_SEEN_CYCLES * clk_period && refused) begin
+      fail($sformatf("%s first sampled %0.2f ns after rst_n rose, beyond %0d clk cycles, ended with apb_pslverr",
+                     kind, after_rise, RESET_SEEN_CYCLES));
+    end
+
+    // A refused access changes nothing. One that is served works on the state before
+    // the reset, which then clears it, or wholly on the state after it.
+    if (refused) begin
+      if (length != 32'h0) fail($sformatf("refused %s left DESC_LEN 0x%03h, not its reset value", kind, length));
+    end else if (after_rise > 0.0) begin
+      if (!write && data != 32'h0) fail($sformatf("read first sampled %0.2f ns after the rise returned 0x%08h, not the reset value", after_rise, data));
+      if (write && length != new_length) fail($sformatf("write of 0x%03h first sampled %0.2f ns after the rise left DESC_LEN 0x%03h", new_length, after_rise, length));
+    end else begin
+      if (!write && data != WINDOW_OLD_LENGTH && data != 32'h0) fail($sformatf("read sampled before the rise returned 0x%08h", data));
+      if (write && length != new_length && length != 32'h0) fail($sformatf("write of 0x%03h sampled before the rise left DESC_LEN 0x%03h", new_length, length));
+    end
+
+    window_trials++;
+    if (after_rise > 0.0 && after_rise <= RESET_SEEN_CYCLES * clk_period) begin
+      if (refused) window_refused_after_rise++;
+      else window_served_in_window++;
+    end
+    if (after_rise > RESET_SEEN_CYCLES * clk_period) window_after_window++;
+  endtask
+
+  // Sweep the first pclk edge after the rise across one pclk cycle, with accesses at
+  // that edge, the one after it, and edges while rst_n is low
+  task automatic test_reset_window();
+    int holds [3];
+    int long_hold;
+    real edge_delay;
+    logic [31:0] data;
+
+    holds = '{2, 8, 40};
+    long_hold = int'($ceil(3.0 * pclk_period / clk_period));
+    window_trials = 0;
+    window_refused_after_rise = 0;
+    window_served_in_window = 0;
+    window_after_window = 0;
+    window_longest = 0;
+
+    for (int step = 0; step < 10; step++) begin
+      edge_delay = (real'(step) + 0.5) * pclk_period / 10.0;
+      window_trial(holds[step % 3], edge_delay, 0, 1'b0);
+      window_trial(holds[step % 3], edge_delay, 0, 1'b1);
+      window_trial(holds[(step + 1) % 3], edge_delay, 1, step % 2 == 1);
+      window_trial(long_hold, edge_delay, -1 - step % 2, step % 2 == 0);
+    end
+    note($sformatf("reset window: %0d accesses, %0d refused and %0d served within %0d clk cycles after the rise, %0d later, longest %0d pclk cycles",
+                   window_trials, window_refused_after_rise, window_served_in_window, RESET_SEEN_CYCLES,
+                   window_after_window, window_longest));
+    if (window_refused_after_rise + window_served_in_window == 0 || window_after_window == 0) begin
+      fail("bench: the sweep did not place accesses on both sides of the window's end");
+    end
+
+    // Nothing else changed
+    read_expect(REG_ERR, 32'hFFFF_FFFF, 32'h0, "ERR after the reset window sweep");
+    read_expect(REG_STATUS, 32'h0000_031F, 32'h0, "STATUS after the reset window sweep");
+    read_ok(REG_USERS, data);
+    if (data != 32'h0) fail($sformatf("USERS reads %0d after the reset window sweep", data));
+  endtask
+
   // Register behaviour before, during and after traffic
   task automatic test_registers();
     logic [31:0] data;
@@ -1910,6 +2102,7 @@ module kva_engine_tb;
       "bias": test_bias();
       "errors": test_errors();
       "registers": test_registers();
+      "reset_window": test_reset_window();
       default: ;
     endcase
 
