@@ -233,16 +233,20 @@ fall in the same cycle. The AXI4 interconnect, the candidate source and the
 result sink must be reset with ``rst_n``, as AXI4 requires, so that no read
 beat or stream beat survives into the next run. The bias tables keep their
 contents. The engine accepts no transfer until the tiles have left reset, at
-most 12 cycles after ``rst_n`` rises. An APB access to a core register during
-the core reset completes with ``apb_pslverr``. If the APB side had a request
+most 12 cycles after ``rst_n`` rises. An APB access to a core register
+completes with ``apb_pslverr`` if ``apb_psel`` is first sampled while ``rst_n``
+is low, from one ``pclk`` cycle after it fell, and because the APB side sees
+the core reset through a synchronizer, it may also do so if ``apb_psel`` is
+first sampled at the first ``pclk`` edge after ``rst_n`` rises and that edge
+comes within ten ``clk`` cycles of the rise. If the APB side had a request
 outstanding when ``rst_n`` fell, that request is dropped, the core side holds
 its reset indication until the APB side has acknowledged it and withdrawn the
 request, and the access ends with ``apb_pslverr``. A push or register write
 then has no effect, since the reset clears what it wrote. A ``BIAS`` write
 whose request reached the core just before ``rst_n`` fell may have been
 applied, because the tables keep their contents; writing the entry again is
-harmless. After ``rst_n`` rises, a core access waits until the reset
-acknowledge has completed.
+harmless. Any other core access first sampled after ``rst_n`` rises is not
+refused for the reset, and waits until the reset acknowledge has completed.
 
 ``presetn`` low alone: the APB side returns to idle and ``IRQ_EN`` clears.
 The core goes on with the queued users. A handshake that the reset abandoned
