@@ -1,4 +1,4 @@
-R129 to R141: three interface faults mended, the slack gate, the top laid out again
+R129 to R140: three interface faults mended, the slack gate, the top laid out again
 ===================================================================================
 
 This record covers the RTL change that mends three faults against the
