@@ -4,8 +4,8 @@
 #   make -f tools/layout_top.mk top-check        floorplan and scan check on the placed top
 #   make -f tools/layout_top.mk top-image        picture of the placed top
 #   make -f tools/layout_top.mk top-cts          clock tree, repair behind it and hold repair in shift
-#   make -f tools/layout_top.mk top-route        global and detailed route, hold-cell recovery, clean-up, fill,
-#                                                threshold-voltage swap, final views
+#   make -f tools/layout_top.mk top-route        global and detailed route, hold-cell recovery, clean-up, port
+#                                                register clocks, fill, threshold-voltage swap, final views
 #   make -f tools/layout_top.mk top-gds          GDS with the tile's layout merged in
 #   make -f tools/layout_top.mk top-route-image  picture of the routed top
 
@@ -155,8 +155,13 @@ $(TOP_RESULTS)/6_7_finish.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_7_finish.o
 $(TOP_RESULTS)/6_8_mend.odb: flow/top/mend.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_7_finish.spef
 	$(call top_stage,flow/top/mend.tcl,6_8_mend,STAGE_FROM=6_7_finish STAGE_TO=6_8_mend)
 
-$(TOP_RESULTS)/6_9_finish.odb $(TOP_RESULTS)/6_9_finish.def $(TOP_RESULTS)/6_9_finish.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_8_mend.odb
-	$(call top_stage,flow/top/finish.tcl,6_9_finish,STAGE_FROM=6_8_mend STAGE_TO=6_9_finish)
+# Give the port registers that clock too early a clock buffer each, and repair hold
+# behind them
+$(TOP_RESULTS)/6_8_clock.odb: flow/top/port_clock.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_8_mend.odb
+	$(call top_stage,flow/top/port_clock.tcl,6_8_clock,STAGE_FROM=6_8_mend STAGE_TO=6_8_clock STAGE_SPEF=$(abspath $(TOP_RESULTS))/6_7_finish.spef)
+
+$(TOP_RESULTS)/6_9_finish.odb $(TOP_RESULTS)/6_9_finish.def $(TOP_RESULTS)/6_9_finish.v &: flow/top/finish.tcl $(TOP_COMMON) $(LAYOUT_HOOKS) $(TOP_RESULTS)/6_8_clock.odb
+	$(call top_stage,flow/top/finish.tcl,6_9_finish,STAGE_FROM=6_8_clock STAGE_TO=6_9_finish)
 
 $(TOP_RESULTS)/6_9_finish.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_9_finish.odb
 	$(call top_extract,6_9_finish)
