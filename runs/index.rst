@@ -1442,3 +1442,143 @@ view is an estimate.
      - 
      - 
      - ``r26-interface-faults.rst``
+   * - R141
+     - engine
+     - threshold-voltage swap on R134's finished routes: 42 hold cells to LVT; flow setup -1.9 ps (axi_rready only)
+     - -1.9
+     - -0.002
+     - +6.0 (FF)
+     - 
+     - 0
+     - 15,013
+     - ``r27-vt-swap.rst``
+   * - R142
+     - engine
+     - whole sign-off run with --record on R141: SIGNOFF FAIL, 27 passed; clocks (port skew 35.3 ps > 34 ps) and levels failed; slack +2.96 / +6.07 ps
+     - +3.0
+     - 0
+     - +6.1 (FF)
+     - 
+     - 0
+     - 15,013
+     - ``r27-vt-swap.rst``
+   * - R143
+     - engine
+     - B0 ECO on R141, two mending passes: 4 pins over 80 ps left
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r27-vt-swap.rst``
+   * - R144
+     - engine
+     - B0 ECO on R141 with a third mending pass and the slew swap: setup +2.8 ps, hold +0.9 ps (FF, 10 ps unc.), 0 pins over 80 ps, 916 changed
+     - +2.8
+     - 0
+     - +0.9 (FF, B0)
+     - 
+     - 0
+     - 15,061
+     - ``r27-vt-swap.rst``
+   * - R145
+     - engine
+     - scan shift of the A0 engine R141: SCAN PASS, 89,057 flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27-vt-swap.rst``
+   * - R146
+     - engine
+     - scan shift of the B0 engine R144: SCAN PASS, 89,057 flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27-vt-swap.rst``
+   * - R147
+     - engine
+     - flat timing of R141 (as R134) and of the B0 engine R144 (setup -12.2 ps, hold -20.7 ps on port paths)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27-vt-swap.rst``
+   * - R148
+     - engine
+     - B0 top sign-off on R144, started twice beside other runs: both stopped by the memory guard
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27-vt-swap.rst``
+   * - R149
+     - tile
+     - whole sign-off run on the current RTL: SIGNOFF PASS, 29 passed
+     - +21.1
+     - 0
+     - +9.0 (FF)
+     - 
+     - 0
+     - 7,287
+     - ``r27-vt-swap.rst``
+   * - R150
+     - engine
+     - port register clock stage on R141's flow: 5 clock buffers, 5 hold buffers; port spread 22.5 ps by the flow's reading; flow setup -1.9 ps
+     - -1.9
+     - -0.002
+     - +8.0 (FF)
+     - 
+     - 0
+     - 15,014
+     - ``r27-vt-swap.rst``
+   * - R151
+     - engine
+     - B0 ECO on R150: setup +1.0 ps, hold +1.3 ps (FF, 10 ps unc.), 1 pin over 80 ps, 926 changed
+     - +1.0
+     - 0
+     - +1.3 (FF, B0)
+     - 
+     - 0
+     - 15,063
+     - ``r27-vt-swap.rst``
+   * - R152
+     - engine
+     - sign-off clocks, slack and electrical on R150: running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27-vt-swap.rst``
+   * - R153
+     - engine
+     - scan shift of R150 and R151: running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27-vt-swap.rst``
+   * - R154
+     - engine
+     - bench with the reset window run (--only bench): 16 of 16 items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27-vt-swap.rst``

@@ -14,112 +14,114 @@ scales by 1/n and accumulates the weighted values in 40-bit fixed point.
 
 The routed engine, 997.1 x 330.2 um: the interface region on the west edge,
 the eight tiles in four columns (lower row R0, upper row mirrored), the spine
-between them with the monitor keep-out at a third of the width (run R134,
-drawn by `make top-route-image`).
+between them with the monitor keep-out at a third of the width (run R141,
+drawn by `make top-route-image`; R150 adds ten buffers to it).
 
 **Status: release 1.0, signed off at the tile in both revisions, not at the
 top; the design has changed since.** Release 1.0 is the design as committed
 in `6a9b593`. The commits after it mend three faults against the interface
-description in the RTL (the result-slot assertions after a short core reset,
-the 14 cycles of read data lost at a user's end, `ERR.cand_count` set late),
-find the top's through-bus stages by name in placement, and hold the slack
-gate to each open item's figure; the figures below come from them. The tile
-gives SIGNOFF PASS in A0 (whole run R129, on the tile rebuilt with the
-mended assertions) and in B0 (R136): setup +21.1 ps at SS and hold +9.0 ps
-at FF in A0, the B0 ECO changing 103 of the tile's instances. The top (R134)
-misses setup by 5.5 ps at SS at the AXI read data inputs and `axi_rready`
-and meets hold (+6.0 ps at FF); its whole sign-off run (R138) was killed by
-the machine's memory limit after 12 checks had passed, and the run of every
-check but the function checks and drc (R140) found slack open on its listed
-row (-5.5 ps at SS, 11 of 45,270 ends, hold met everywhere) and 13 checks
-passing, electrical among them, with 10 checks still running when this was
-written. The B0 ECO of
-the top (R137) changes 916 instances within the tile's budget of 2,106,
-keeps every move within 5 um, leaves its netlists equivalent to the RTL,
-meets hold with the 10 ps uncertainty and leaves 1 data pin over 80 ps, and
-misses setup by 5.7 ps at SS; its sign-off checks (R139, stopped so that
-R140 could run alone) had passed lock, size, structure, equiv, rtl, frozen,
-lvs and crossings. Hold cells are 7.48% of the top's cell area
-in A0 and 7.46% in B0, over the 7% target. Every miss is listed in
-`signoff/pending` with its cause.
+description in the RTL, add a bench run for APB accesses round a core reset,
+and add stages to the top's layout: a threshold-voltage swap on the finished
+routes and a clock buffer for each port register that clocks too early, and
+in B0 a third mending pass and a slew swap. The tile gives SIGNOFF PASS in
+A0 (whole run R149, on the current RTL) and in B0 (R136). The top's whole
+sign-off run on R141, the layout with the swap and before the clock stage
+(R142), passed 27 checks, slack among them (setup +3.0 ps at SS, hold +6.1
+ps at FF), with drc, lvs, routing, electrical, power and ir, and failed two:
+clocks, since the five registers of the reset trunk clocked 35.3 ps before
+the port registers' mean against the 34 ps allowed, and levels, since the
+tile's whole run then predated two RTL files that it reads (R149 has since
+passed). The clock stage (R150) takes those registers to about 22 ps before
+the mean by the flow's own reading, with the flow's setup and hold as before;
+sign-off's clocks, slack and electrical checks on R150 (R152) were still
+running when this was written. The B0 ECO on R150 (R151) changes 926
+instances within the tile's budget of 2,106, keeps every move within 5 um,
+is equivalent to the RTL, meets setup (+1.0 ps) and hold with the 10 ps
+uncertainty (+1.3 ps) in its own reports, and leaves 1 data pin at 86.6 ps
+against 80 ps; no whole sign-off run of the B0 top has been made. Hold cells
+are 7.48% of the top's cell area in A0 and 7.46% in B0, over the 7% target.
+Every miss is listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
-Figures come from the RTL, constraints and flow as committed in `8bd361e`
-(runs R129 to R141: the tile rebuilt here, equal to R62, the top of R134 and
-its B0 ECO R137); rows that name earlier runs are of the tile, whose flow and
-netlist have not changed since R62, or of checks not made again on R134. The
-run names refer to [runs/index.rst](runs/index.rst), where each record says
-what was run. Figures that rest on the SRAM's typical-only view are
-estimates.
+Figures come from the RTL, constraints and flow as committed at the head of
+this branch (runs R141 to R154: the A0 top R150, its B0 ECO R151, the tile of
+R129, which equals R62); rows that name earlier runs are of checks not made
+again on these layouts. Sign-off's whole run of the top (R142) judged R141,
+which differs from R150 by the clock stage's ten buffers and seven resized
+cells. The run names refer to [runs/index.rst](runs/index.rst), where each
+record says what was run. Figures that rest on the SRAM's typical-only view
+are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 29 checks pass, on the tile rebuilt with the mended assertions; release run R106 | R129, R106 | met |
+| tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 29 checks pass, on the current RTL; release run R106 | R149, R106 | met |
 | B0 tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 30 checks pass (frozen and electrical at 80 ps among them); release run R107 | R136, R107 | met |
-| B0 top: sign-off | SIGNOFF PASS | on R137, every check but the function checks and drc, stopped at grid: lock, size, structure, equiv, rtl, frozen, lvs and crossings pass | R139 | open |
-| core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R129 | met |
-| top: sign-off | SIGNOFF PASS | whole run with `--record` killed by the machine's memory limit during drc, after 12 checks had passed (bench, gatesim, mutants, equiv, rtl among them); every check but the function checks and drc, with `--record`: slack open, 13 checks pass (lvs, grid, electrical, equiv, rtl among them), routing, power, ir, clocks, sdc and the rest still running when recorded, so `runs/signoff.csv` keeps R123's row | R138, R140 | open |
-| core clock at SS, top, sign-off slack | setup and hold met | setup -5.5 ps at SS in func and capture, 11 of 45,270 ends (AXI read data inputs and `axi_rready`, TNS 0.028 ns); hold met in every mode and corner | R140 | open |
-| flat timing across the tiles, every mode | met | setup -9.4 ps at SS (func: core reset to `axi_rready`), hold -12.5 ps at SS and -17.2 ps at FF on port paths, whose flat reference stands 23 ps before the top's; register to register paths meet setup (+3.1 ps) and hold (+15.8 ps at FF); scan inputs' checks cut in func and capture by a proof in the script | R134 | open |
-| router violations, tile and top | none | 0 and 0 | R62, R134 | met |
+| top: sign-off | SIGNOFF PASS | on R141: SIGNOFF FAIL, 27 passed, failed clocks (port skew 35.3 ps against 34 ps, 5 of 1,605 port registers) and levels (tile run stale, since rerun); on R150: clocks, slack and electrical running when recorded | R142, R152 | open |
+| B0 top: sign-off | SIGNOFF PASS | no run of the layout and timing checks completed: two starts on R144 were stopped by the memory guard beside other runs; R139 on R137 passed lock to crossings | R148, R139 | open |
+| core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R149 | met |
+| core clock at SS, top, sign-off slack | setup and hold met | +2.96 ps setup at SS, +6.07 ps hold at FF, every mode (R141) | R142 | met on R141 |
+| port registers' clock spread, top | within 5% of the period (34 ps) | R141: 35.3 ps at SS (sign-off); R150: 22.5 ps by the flow's reading, which reads R141 6 ps wider than sign-off | R142, R150 | open until R152 |
+| flat timing across the tiles, every mode | met | A0 R150: setup -40.4 ps at SS, hold -13.0 ps at SS and -15.3 ps at FF, all on port paths (R141: -9.4, -12.5, -17.2 ps); B0 R151: setup -11.1 ps, hold -19.4 / -19.0 ps on port paths | R150, R151 | open |
+| router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R141) | R62, R142, R150 | met |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R65, R85 | met |
-| max transition, data / clock | 120 / 60 ps | sign-off's electrical items pass at both levels (top: 28 of 28) | R129, R140 | met |
-| static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R129 | met, estimate |
-| static IR drop, top | 2% | sign-off's ir on R134 still running when recorded (R123 on R122 passed) | R140 | open |
+| max transition, data / clock | 120 / 60 ps | sign-off's electrical items pass at both levels (top: 28 of 28 on R141) | R149, R142 | met |
+| static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R149 | met, estimate |
+| static IR drop, top | 2% | sign-off's ir passes at 413.4 mW | R142 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 325,241 synthesized (8 x 35,702 and 39,625) | R130 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 63.1% routed | R62 | met |
 | tile outline | 2:1, at most 24,300 um2 | 220.32 x 110.16 um, 24,270 um2 | R62 | met |
 | top outline, aspect, channels | at most 338,000 um2; about 3:1; at most 12 um | 997.1 x 330.2 um, 329,239 um2; 3.02:1; 10.4 um | R134 | met |
-| SLVT share of cells | at most 32% | tile 15.4%, top 16.9% | R129, R134 | met |
-| hold cells, share of cell area | under 7% | tile 5.59%, top 7.48% (HB cells or cells named hold) | R129, R134 | open |
-| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,106) | tile 12 + 2 = 14, top 127 + 374 = 501 | R129, R134 | met |
-| throughput, `bench_candidates_per_kcycle` | at least 1.90 | 1.949 | R135 | met |
-| bench, RTL | every run passes | 14 of 14 items at the tile, 15 of 15 at the engine, with the tests of the three faults | R129, R135 | met |
-| coverage, lines and branches | at least 90% | passes at both levels | R129, R135 | met |
-| mutants | 26 of 30, 14 of 20 | pass at both levels; four survivors at the engine, argued unobservable at one lane and the specified clocks | R129, R135 | met |
-| gate-level simulation | every run from every start | 22 of 22 at both levels | R129, R138 | met |
-| equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels; equivalence proves the A0 top and both B0 netlists | R129, R140, R137 | met |
-| scan shift through every chain | every flop | tile and B0 tile: 16 chains, 8,594 flops; B0 engine on R137: 16 chains through the top and all eight tiles, 89,057 flops and 2 lockup latches, SCAN PASS; the A0 engine's simulation on R134 was started too late to finish in this round | R137 | open |
+| SLVT share of cells | at most 32% | tile 15.4%, top 16.9% | R149, R150 | met |
+| hold cells, share of cell area | under 7% | tile 5.59%, top 7.48% (HB cells or cells named hold) | R149, R150 | open |
+| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,106) | tile 12 + 2 = 14, top 127 + 382 = 509 (R141) | R129, R141 | met |
+| throughput, `bench_candidates_per_kcycle` | at least 1.90 | 1.949 | R142 | met |
+| bench, RTL | every run passes | 14 of 14 items at the tile; 16 of 16 at the engine with the reset window run (15 of 15 in R142, before it) | R149, R154, R142 | met |
+| coverage, lines and branches | at least 90% | passes at both levels | R149, R142 | met |
+| mutants | 26 of 30, 14 of 20 | pass at both levels; four survivors at the engine, argued unobservable at one lane and the specified clocks | R149, R142 | met |
+| gate-level simulation | every run from every start | 22 of 22 at both levels | R149, R142 | met |
+| equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels (R149, R142); equivalence proves the A0 top R150 and the B0 netlists of R151 | R142, R150, R151 | met |
+| scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; A0 engine R141 and B0 engine R144: 16 chains, 89,057 flops and 2 lockup latches, SCAN PASS; on R150 and R151 running when recorded | R145, R146 | met on R141 and R144 |
 | no control output unknown after reset | none | none (four-state check on the new RTL) | R135 | met |
-| DRC, LVS, tile and top | clean | tile: both pass; top: lvs passes, drc not run on R134 (R123 on R122 passed) | R129, R140 | open |
+| DRC, LVS, tile and top | clean | both pass at the tile (R149) and at the top on R141 (R142) | R149, R142 | met on R141 |
 | B0 ECO, tile | 10 ps hold, 80 ps data slew, at most 4% changed, none moved over 5 um | 103 changed (budget 2,106), largest move 0.054 um; equivalence and scan pass; signed off | R136 | met |
-| B0 ECO, top | the same, held to the tile's budget | 916 changed (363 added, 541 resized, 150 moved; budget 2,106), largest move 2.26 um; router clean; equivalent to the RTL; hold +2.0 ps (func) and +1.5 ps (shift) at FF with 10 ps uncertainty; setup -5.7 ps at SS (A0: -5.5); 1 pin over 80 ps; hold cells 7.46%, SLVT 16.80%; flat B0: setup -9.1 ps, hold -17.3 ps on port paths | R137 | open |
+| B0 ECO, top | the same, held to the tile's budget | 926 changed (364 added, 551 resized, 158 moved; budget 2,106), largest move 2.93 um; router clean; equivalent to the RTL; setup +1.0 ps at SS; hold +1.3 ps (func) and +1.4 ps (shift) at FF with 10 ps uncertainty; 1 data pin over 80 ps (86.6 ps); hold cells 7.46%, SLVT 16.80% | R151 | open |
+
 ## What is closed and what is open
 
 RTL freeze was declared at `ce4fd8a`. Three faults against the interface
 description were found after it, each with a failing test, and mended in
 `9266cf7`, `67cbe75` and `77850a8`; the tests that show them are in the
-bench (`67c9539`, `d78771f`, `ec7fcf0`). Both revisions were laid out again
-on the new RTL; the B0 ECO's scripts did not change.
+bench (`67c9539`, `d78771f`, `ec7fcf0`). A probe of APB accesses round a
+core reset found no fault: the interface description now states the window
+in which the APB side still sees the reset, and the bench's `reset_window`
+run checks it (`0cd134e`, `3413729`).
 
 Closed: the specification, interface and design review; the reference model
 and its cases; the RTL of both levels at full size with `LANES` = 1; the
 self-checking bench, its mutants and coverage; synthesis of both levels;
 floorplan, power grid, scan, placement, clock tree, routing and GDS of both
-levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); the top's size, structure, equiv, rtl, placement, lvs, grid, crossings,
-macros, electrical, parasitics and corners in sign-off (R140), and its bench, gatesim, crossings and mutants (R138); the
+levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); on the top R141,
+every sign-off check but clocks (R142, levels since mended by R149); the
 tile's outline and utilization; the SLVT share and B0 exposure of both
 levels; the throughput goal at one lane; the B0 ECO of the tile; the B0 ECO
-of the top within the change budget, with its equivalence and scan shift; the hand-off
-views of both revisions (rebuilt on R134 and R137).
+of the top within the change budget, with its equivalence and scan shift;
+the hand-off views of both revisions (rebuilt on R150 and R151).
 
 Open, each listed in `signoff/pending` with its figure and cause: the top's
-setup at SS (-5.5 ps in the flow, AXI read data inputs behind hold cells and
-`axi_rready`; the port budgets' reference and those registers are derated
-apart with no common path, about 67 ps of the window at SS at the top's
-insertion of about 690 ps; a shorter insertion was not tried); hold cells at
-7.48% of the top's cell area in A0 and 7.46% in B0, against under 7%; flat
-timing on port paths (A0: setup -9.4 ps, hold -17.2 ps; B0: setup -9.1 ps,
-hold -17.3 ps); in the B0 top, setup (-5.7 ps) and 1 data pin over 80 ps;
-the bench's own assertions of three tile rules and the delays of the clock
-crossings. Not run on R134 and R137: the top's drc in sign-off, the B0 top's
-function checks and gatesim in sign-off, and the A0 engine's scan shift
-simulation. The bench's reset test waits 20 cycles before a core register
-access after `rst_n`; a draft that made the access at once saw
-`apb_pslverr`, which the interface does not state, and that was not looked
-into.
+sign-off on its current layout R150 (clocks, slack and electrical were
+running in R152 when this was written; no whole run on R150); the B0 top's
+sign-off (no run of its layout and timing checks has completed); the B0
+top's one data pin at 86.6 ps against 80 ps; the flow's own timing of the
+top reads `axi_rready` at -1.9 ps (A0) and -3.0 ps (B0) against a port
+reference that clocks earlier than sign-off's; hold cells at 7.48% of the
+top's cell area in A0 and 7.46% in B0, against under 7%; flat timing on port
+paths (A0 R150: setup -40.4 ps, hold -15.3 ps; B0 R151: setup -11.1 ps, hold
+-19.4 ps), with the A0 setup figure moved by the clock stage in the flat run
+alone; the bench's own assertions of three tile rules and the delays of the
+clock crossings. The scan shift simulations of R150 and R151 were running
+when this was written.
 
 ## Release 1.0
 
@@ -129,7 +131,7 @@ is released from the best routed databases, because the top's setup and slew
 misses stood after the attempts recorded in `runs/`. It is signed off at the
 tile in A0 and B0 and is not signed off at the top. `make handoff` and
 `make handoff-b0` build the views of the design as it stands; they were last
-run on the layouts of R134 and R137, which follow the later commits below.
+run on the layouts of R150 and R151, which follow the later commits below.
 
 The sign-off command's release runs (`signoff run --release`), all on 1.0:
 
@@ -144,8 +146,12 @@ After 1.0: `184eb72` and `48b1f3f` add the top's slew mending stage (R122);
 `7101def` and `7ed88c4` add the B0 ECO's second round and mending passes
 (R126); `9266cf7` to `ec7fcf0` mend the three interface faults in the RTL
 and add their tests, `9f16e17` holds the slack gate to each row's figure,
-and `8bd361e` fences the through-bus stages by name (R134, R137). These
-commits are not a release.
+and `8bd361e` fences the through-bus stages by name (R134, R137);
+`bba75f9` and `af366f6` add the top's threshold-voltage swap (R141),
+`523451e` and `48893a1` the B0 top's third mending pass and slew swap
+(R144), `0cd134e` and `3413729` the APB reset window's bench run and text,
+and `5de927d` and `c105a01` the port register clock stage (R150, R151).
+These commits are not a release.
 
 ## Using the repository
 
