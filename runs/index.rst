@@ -1554,10 +1554,10 @@ view is an estimate.
      - ``r27-vt-swap.rst``
    * - R152
      - engine
-     - sign-off clocks, slack and electrical on R150: running when recorded
-     - 
-     - 
-     - 
+     - sign-off clocks, slack and electrical on R150: slack and electrical pass, clocks running when recorded
+     - +3.1
+     - 0
+     - +7.7 (FF)
      - 
      - 
      - 

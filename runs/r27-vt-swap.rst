@@ -187,12 +187,22 @@ router violations          0                          0
 The stage added the five clock buffers and five hold buffers and resized
 seven cells; the swap stage after it took 51 cells to LVT. ``final.def``
 and ``final.v`` are ``7bd207cc...`` and ``769bc1ce...``. Equivalence of the
-netlist with the RTL: EQUIVALENT. Hold cells 7.48%, SLVT 16.88%.
+netlist with the RTL: EQUIVALENT. Hold cells 7.48%, SLVT 16.88%. B0
+exposure 127 nets over 80 ps and 365 hold ends under 10 ps, 492 of 2,106
+(PASS).
 
 Sign-off's own reading of the clock stage's work is R152: ``signoff run
 signoff/kva_engine.toml --only clocks,slack,electrical -j 4 --out
-build/signoff/kva_engine.r150`` on R150. It was still running when this
-record was written; its result goes in the next record.
+build/signoff/kva_engine.r150`` on R150, started alone beside the scan
+simulations::
+
+    PASS  electrical   28 of 28 items passed, 3526 s
+    PASS  slack        54 of 54 items passed, 3529 s
+
+Setup +3.1 ps at SS and hold +7.7 ps at FF in every mode, from the run's
+timing reports. The clocks check, which waits for the constraint audits,
+was still running when this record was written; its result goes in the
+next record.
 
 The tile's whole run (R149)
 ---------------------------
@@ -271,15 +281,14 @@ eight; BIAS writes round a reset and other ``pclk`` periods are not swept.
 Not run
 -------
 
-* The top's whole sign-off run on R150, and sign-off's clocks, slack and
-  electrical on it (R152, running when this was written).
+* The top's whole sign-off run on R150, and sign-off's clocks check on it
+  (R152, running when this was written).
 * Any sign-off run of the B0 top's layout and timing checks (R148 stopped
   twice by the memory guard). The machine's 47 GB hold one top run at a
   time: R142's main process held 19.7 GB and its routing check's windows
   9.5 GB more.
 * The scan shift simulations of R150 and R151 (running when this was
   written); those of R141 and R144 passed.
-* B0 exposure on R150 (R141: 509 of 2,106).
 * A fourth mending pass for the B0 top's last pin over 80 ps.
 * The hold-cell share, 7.48% in A0 and 7.46% in B0, was not worked on.
 * CI was not run on this machine after these commits; the last run on

@@ -32,9 +32,10 @@ clocks, since the five registers of the reset trunk clocked 35.3 ps before
 the port registers' mean against the 34 ps allowed, and levels, since the
 tile's whole run then predated two RTL files that it reads (R149 has since
 passed). The clock stage (R150) takes those registers to about 22 ps before
-the mean by the flow's own reading, with the flow's setup and hold as before;
-sign-off's clocks, slack and electrical checks on R150 (R152) were still
-running when this was written. The B0 ECO on R150 (R151) changes 926
+the mean by the flow's own reading, with the flow's setup and hold as before.
+Sign-off's slack and electrical checks pass on R150 (R152: setup +3.1 ps at
+SS, hold +7.7 ps at FF, 28 of 28 electrical items); its clocks check was
+still running when this was written. The B0 ECO on R150 (R151) changes 926
 instances within the tile's budget of 2,106, keeps every move within 5 um,
 is equivalent to the RTL, meets setup (+1.0 ps) and hold with the 10 ps
 uncertainty (+1.3 ps) in its own reports, and leaves 1 data pin at 86.6 ps
@@ -57,15 +58,15 @@ are estimates.
 |---|---|---|---|---|
 | tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 29 checks pass, on the current RTL; release run R106 | R149, R106 | met |
 | B0 tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 30 checks pass (frozen and electrical at 80 ps among them); release run R107 | R136, R107 | met |
-| top: sign-off | SIGNOFF PASS | on R141: SIGNOFF FAIL, 27 passed, failed clocks (port skew 35.3 ps against 34 ps, 5 of 1,605 port registers) and levels (tile run stale, since rerun); on R150: clocks, slack and electrical running when recorded | R142, R152 | open |
+| top: sign-off | SIGNOFF PASS | on R141: SIGNOFF FAIL, 27 passed, failed clocks (port skew 35.3 ps against 34 ps, 5 of 1,605 port registers) and levels (tile run stale, since rerun); on R150: slack and electrical pass, clocks running when recorded | R142, R152 | open |
 | B0 top: sign-off | SIGNOFF PASS | no run of the layout and timing checks completed: two starts on R144 were stopped by the memory guard beside other runs; R139 on R137 passed lock to crossings | R148, R139 | open |
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R149 | met |
-| core clock at SS, top, sign-off slack | setup and hold met | +2.96 ps setup at SS, +6.07 ps hold at FF, every mode (R141) | R142 | met on R141 |
+| core clock at SS, top, sign-off slack | setup and hold met | R150: +3.1 ps setup at SS, +7.7 ps hold at FF, every mode (R141: +2.96 / +6.07 ps) | R152, R142 | met |
 | port registers' clock spread, top | within 5% of the period (34 ps) | R141: 35.3 ps at SS (sign-off); R150: 22.5 ps by the flow's reading, which reads R141 6 ps wider than sign-off | R142, R150 | open until R152 |
 | flat timing across the tiles, every mode | met | A0 R150: setup -40.4 ps at SS, hold -13.0 ps at SS and -15.3 ps at FF, all on port paths (R141: -9.4, -12.5, -17.2 ps); B0 R151: setup -11.1 ps, hold -19.4 / -19.0 ps on port paths | R150, R151 | open |
 | router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R141) | R62, R142, R150 | met |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R65, R85 | met |
-| max transition, data / clock | 120 / 60 ps | sign-off's electrical items pass at both levels (top: 28 of 28 on R141) | R149, R142 | met |
+| max transition, data / clock | 120 / 60 ps | sign-off's electrical items pass at both levels (top: 28 of 28 on R141 and R150) | R149, R142, R152 | met |
 | static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R149 | met, estimate |
 | static IR drop, top | 2% | sign-off's ir passes at 413.4 mW | R142 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 325,241 synthesized (8 x 35,702 and 39,625) | R130 | met |
@@ -75,7 +76,7 @@ are estimates.
 | top outline, aspect, channels | at most 338,000 um2; about 3:1; at most 12 um | 997.1 x 330.2 um, 329,239 um2; 3.02:1; 10.4 um | R134 | met |
 | SLVT share of cells | at most 32% | tile 15.4%, top 16.9% | R149, R150 | met |
 | hold cells, share of cell area | under 7% | tile 5.59%, top 7.48% (HB cells or cells named hold) | R149, R150 | open |
-| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,106) | tile 12 + 2 = 14, top 127 + 382 = 509 (R141) | R129, R141 | met |
+| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,106) | tile 12 + 2 = 14, top 127 + 365 = 492 | R129, R150 | met |
 | throughput, `bench_candidates_per_kcycle` | at least 1.90 | 1.949 | R142 | met |
 | bench, RTL | every run passes | 14 of 14 items at the tile; 16 of 16 at the engine with the reset window run (15 of 15 in R142, before it) | R149, R154, R142 | met |
 | coverage, lines and branches | at least 90% | passes at both levels | R149, R142 | met |
@@ -110,8 +111,8 @@ of the top within the change budget, with its equivalence and scan shift;
 the hand-off views of both revisions (rebuilt on R150 and R151).
 
 Open, each listed in `signoff/pending` with its figure and cause: the top's
-sign-off on its current layout R150 (clocks, slack and electrical were
-running in R152 when this was written; no whole run on R150); the B0 top's
+sign-off on its current layout R150 (slack and electrical pass in R152, its
+clocks check was running when this was written; no whole run on R150); the B0 top's
 sign-off (no run of its layout and timing checks has completed); the B0
 top's one data pin at 86.6 ps against 80 ps; the flow's own timing of the
 top reads `axi_rready` at -1.9 ps (A0) and -3.0 ps (B0) against a port
