@@ -1564,7 +1564,7 @@ view is an estimate.
      - ``r27-vt-swap.rst``
    * - R153
      - engine
-     - scan shift of R150: SCAN PASS, 89,057 flops; of R151: running when recorded
+     - scan shift of R150 and of the B0 engine R151: SCAN PASS, 89,057 flops each
      - 
      - 
      - 

@@ -233,9 +233,8 @@ The third mending pass buffered the four pins that the second left (82 to
 88 ps), and its routes left one other, ``rebuffer24691/A`` at 86.6 ps,
 driven by an SLVT buffer over a long wire, which the slew swap can't help.
 The change count, equivalence (EQUIVALENT) and cell mix were run on R151;
-its scan shift simulation (R153) was running when this record was written.
-The A0 engine's on R150 (R153) passed: ``SCAN PASS 16 chains, 89057 flops
-and 2 lockup latches``. Flat
+its scan shift simulation (R153) passed, as did the A0 engine's on R150:
+``SCAN PASS 16 chains, 89057 flops and 2 lockup latches`` in both. Flat
 timing of R151: setup -11.1 ps at SS in func and -4.0 ps in capture, hold
 -19.4 ps at SS and -19.0 ps at FF, all on port paths, with the rows in
 ``signoff/pending`` carrying these figures. Flat timing of R150 gave setup
@@ -289,8 +288,6 @@ Not run
   twice by the memory guard). The machine's 47 GB hold one top run at a
   time: R142's main process held 19.7 GB and its routing check's windows
   9.5 GB more.
-* The scan shift simulation of R151 (running when this was written); those
-  of R141, R144 and R150 passed.
 * A fourth mending pass for the B0 top's last pin over 80 ps.
 * The hold-cell share, 7.48% in A0 and 7.46% in B0, was not worked on.
 * CI was not run on this machine after these commits; the last run on
