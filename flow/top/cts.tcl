@@ -614,6 +614,11 @@ foreach pin $clock_pins {
 estimate_parasitics -placement
 puts "cts: $repeated clock wires repeated for slew"
 
+# Order each scan chain's core flops by clock leaf, now that the leaves exist, so that
+# few scan links cross from one leaf to another and need hold cells in shift
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order::run $scan_chains
+
 set_dont_touch [get_cells [concat $trunk_cells $pad_cells]]
 detailed_placement
 global_connect

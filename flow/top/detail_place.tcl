@@ -192,8 +192,12 @@ set_dont_touch [get_cells $enable_cells]
 set_dont_touch [get_nets $enable_nets]
 puts "place: scan enable network held, [llength $enable_cells] cells and [llength $enable_nets] nets"
 
-# Repair setup at the slow corner
+# Repair setup at the slow corner, with the hold cells kept out as above: let in, they
+# served as 2,697 of the rebuffers, and the hold-cell count took them for hold repair
+# (run R150)
+set_dont_use [get_lib_cells */HB*]
 repair_timing -setup -verbose
+unset_dont_use [get_lib_cells */HB*]
 
 # Legalize
 detailed_placement
