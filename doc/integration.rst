@@ -26,18 +26,19 @@ cycles after ``rst_n`` rises, while the reset travels to the tiles.
 Hold ``test_mode`` and ``scan_en`` at 0 in use.
 
 The clock tree inside the engine is built and balanced by the engine. On the
-routed A0 layout (runs R114 and R122, the flow's report on its extraction) ``clk``
-reaches the tiles' clock pins at 404 to 424 ps at SS and 226 to 244 ps at FF,
-and the top's registers at 675 ps on average at SS (648 to 839 ps from the
-1st to the 99th percentile) and 401 ps
-at FF. The SoC's clock source sees one BUFx12f input on ``clk``; the latency
-it must allow for at the engine's ports is the registers' mean, from which
-the port budgets below count.
+routed A0 layout (run R155, the flow's report on its extraction) ``clk``
+reaches the tiles' clock pins at 383 to 401 ps at SS and 212 to 230 ps at FF,
+and the top's registers at 658 ps on average at SS (626 to 776 ps from the
+1st to the 99th percentile) and 390 ps at FF. The SoC's clock source sees one
+BUFx12f input on ``clk``; the latency it must allow for at the engine's ports
+is the registers' mean, from which the port budgets below count.
 
 Timing at the ports
 -------------------
 
-Port budgets count from the mean clock arrival at the port registers.
+Port budgets count from the mean clock arrival at the engine's own registers;
+the tiles' registers are not counted. Flat timing across the tiles takes the
+same reference.
 
 ==============================  ==========  ==============================
 ports                           budget      against
