@@ -163,8 +163,8 @@ $(B0_TOP)/6_12_swap.odb $(B0_TOP)/6_12_swap.def $(B0_TOP)/6_12_swap.v &: flow/to
 
 # Drivers of the data pins still over 80 ps to a lower threshold voltage, on the same
 # routes, and the final views
-$(B0_TOP)/final.odb $(B0_TOP)/final.def $(B0_TOP)/final.v &: flow/b0/slew_swap.tcl $(TOP_COMMON) $(B0_TOP)/6_12_swap.odb
-	$(call b0_top_stage,flow/b0/slew_swap.tcl,6_13_slew,STAGE_FROM=6_12_swap STAGE_TO=final STAGE_SPEF=$(abspath $(B0_TOP))/6_11_finish.spef)
+$(B0_TOP)/final.odb $(B0_TOP)/final.def $(B0_TOP)/final.v &: flow/top/slew_swap.tcl $(TOP_COMMON) $(B0_TOP)/6_12_swap.odb
+	$(call b0_top_stage,flow/top/slew_swap.tcl,6_13_slew,STAGE_FROM=6_12_swap STAGE_TO=final STAGE_SPEF=$(abspath $(B0_TOP))/6_11_finish.spef)
 
 # Run one stage of the B0 top: $(1) script, $(2) stage, $(3) settings for its environment
 define b0_top_stage

@@ -5,7 +5,8 @@
 #   make -f tools/layout_top.mk top-image        picture of the placed top
 #   make -f tools/layout_top.mk top-cts          clock tree, repair behind it and hold repair in shift
 #   make -f tools/layout_top.mk top-route        global and detailed route, hold-cell recovery, clean-up, port
-#                                                register clocks, fill, threshold-voltage swap, final views
+#                                                register clocks, fill, threshold-voltage and slew swaps,
+#                                                final views
 #   make -f tools/layout_top.mk top-gds          GDS with the tile's layout merged in
 #   make -f tools/layout_top.mk top-route-image  picture of the routed top
 
@@ -167,9 +168,14 @@ $(TOP_RESULTS)/6_9_finish.spef: flow/top/extract.tcl $(TOP_RESULTS)/6_9_finish.o
 	$(call top_extract,6_9_finish)
 
 # Take the cells of the paths that the finished routes leave under the setup target to a
-# lower threshold voltage, with the same outlines, and write the final views
-$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/vt_swap.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_9_finish.spef
-	$(call top_stage,flow/top/vt_swap.tcl,6_10_swap,STAGE_FROM=6_9_finish STAGE_TO=final)
+# lower threshold voltage, with the same outlines
+$(TOP_RESULTS)/6_10_swap.odb $(TOP_RESULTS)/6_10_swap.def $(TOP_RESULTS)/6_10_swap.v &: flow/top/vt_swap.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_9_finish.spef
+	$(call top_stage,flow/top/vt_swap.tcl,6_10_swap,STAGE_FROM=6_9_finish STAGE_TO=6_10_swap)
+
+# Drivers of the data pins over the slew limit, the scan enable tree's among them, to a
+# lower threshold voltage on the same routes, and the final views
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: flow/top/slew_swap.tcl $(TOP_COMMON) $(TOP_RESULTS)/6_10_swap.odb
+	$(call top_stage,flow/top/slew_swap.tcl,6_10_slew,FLOW_DIR=$(abspath flow) STAGE_FROM=6_10_swap STAGE_TO=final STAGE_SPEF=$(abspath $(TOP_RESULTS))/6_9_finish.spef)
 
 $(TOP_RESULTS)/final.spef: flow/top/extract.tcl $(TOP_RESULTS)/final.odb
 	$(call top_extract,final)
