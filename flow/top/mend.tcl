@@ -96,8 +96,20 @@ foreach miss [lsort -index 2 -decreasing $misses] {
   }
   set x [expr {($dx + $lx) / 2.0 / $dbu}]
   set y [expr {($dy + $ly) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell $mend_cell -load_pins $loads -location [list $x $y] \
-    -buffer_name mend_slew -net_name mend_slew_net
+  # The scan enable network is held since placement (dont_touch), so that repairs that
+  # see its constant nets leave it; a net of it over the limit is let go for the buffer
+  # and held again with the buffer and the new net (the B0 top on R159, run R160)
+  set held [[$block findNet $net_name] isDoNotTouch]
+  if {$held} {
+    unset_dont_touch $net
+  }
+  set buffer [insert_buffer -buffer_cell $mend_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name mend_slew -net_name mend_slew_net]
+  if {$held} {
+    set_dont_touch $net
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  }
   dict set buffered_nets $net_name 1
   puts [format "mend: %s (%s) at %.1f ps, %d loads buffered at (%.1f, %.1f)" [get_full_name $pin] \
     $direction $slew [llength $loads] $x $y]
