@@ -1,22 +1,30 @@
-# B0 top slew swap on the finished routes
+# Slew swap on the finished routes, the top's last stage in A0 and B0
 source [file join $::env(FLOW_DIR) top settings.tcl]
 source [file join $::env(FLOW_DIR) top load.tcl]
 set_thread_count $::env(ROUTE_THREADS)
 
-# Each mending pass buffers the data pins over 80 ps, and the routes of its buffers push
-# a few other nets round the crowded spine near the middle columns: the second, third
-# and fourth passes left 5, 4 and 2 pins over the limit, each pass on other nets (runs
-# R143, R144). A pin a few picoseconds over gets a driver of a lower threshold voltage
-# here, which has the same outline and pins, so no wire changes. The routes stand as the
-# last finishing stage left them, so its parasitics are read.
-
+# Each B0 mending pass buffers the data pins over 80 ps, and the routes of its buffers
+# push a few other nets round the crowded spine near the middle columns: the second,
+# third and fourth passes left 5, 4 and 2 pins over the limit, each pass on other nets
+# (runs R143, R144). A pin a few picoseconds over gets a driver of a lower threshold
+# voltage here, which has the same outline and pins, so no wire changes. The routes
+# stand as the last finishing stage left them, so its parasitics are read.
+#
+# Every mode holds scan_en and test_mode by case analysis, and the timer gives a net
+# that a constant drives no slew, so the flow's repairs never saw the scan enable
+# tree's slews, while sign-off judges them: on R155 one scan enable pin stood at
+# 122.8 ps against 120 (run R156). The misses are read here with both lifted.
 set ::clock_tree_built 1
 set from $::env(STAGE_FROM)
 set to $::env(STAGE_TO)
 load_stage_corners $from $::env(STAGE_SPEF)
 
-# The hold floor at the fast corner, in ps, of every path through a swapped driver
+# The hold floor at the fast corner, in ps, of every path through a swapped driver, and
+# how far under its limit a swapped driver's pin is taken where it can be
 set slew_hold_floor $hold_margin
+set slew_swap_margin 2.0
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
 
 proc faster_master {name} {
@@ -72,7 +80,7 @@ foreach miss $misses {
   if {$driver ne ""} {
     set inst [get_cells -of_objects $driver]
     set inst_name [get_full_name $inst]
-    while {$slew > $limit && ![[$block findInst $inst_name] isDoNotTouch]} {
+    while {$slew > $limit - $slew_swap_margin && ![[$block findInst $inst_name] isDoNotTouch]} {
       set old_cell [get_lib_cells -of_objects $inst]
       set new_cell [faster_master [get_property $old_cell name]]
       if {$new_cell eq ""} {
@@ -104,7 +112,7 @@ report_stage_figures slew_after
 
 file mkdir $results/reports
 set channel [open $results/reports/${to}_slew_swaps.txt w]
-puts $channel "# Drivers taken to a lower threshold voltage by flow/b0/slew_swap.tcl: instance, old and new master"
+puts $channel "# Drivers taken to a lower threshold voltage by flow/top/slew_swap.tcl: instance, old and new master"
 foreach swap $swaps {
   puts $channel [join $swap " "]
 }
