@@ -1582,3 +1582,83 @@ view is an estimate.
      - 
      - 
      - ``r27-vt-swap.rst``
+   * - R155
+     - engine
+     - layout from detailed placement: scan chains by clock leaf, HB cells out of placement's setup repair; hold cells 3.53%
+     - +3.0
+     - 0
+     - +8.4 (FF)
+     - 
+     - 0
+     - 14,267
+     - ``r28-scan-order.rst``
+   * - R156
+     - engine
+     - whole sign-off on R155: SIGNOFF FAIL, 28 passed (slack, clocks, drc, lvs, routing among them), electrical failed on one scan enable pin at 122.8 ps
+     - +2.2
+     - 0
+     - +8.5 (FF)
+     - 
+     - 0
+     - 14,267
+     - ``r28-scan-order.rst``
+   * - R157
+     - engine
+     - B0 ECO on R155: setup +3.5 ps, hold +0.7 ps (FF, 10 ps unc.), 4 pins over 80 ps, 878 changed
+     - +3.5
+     - 0
+     - +0.7 (FF)
+     - 
+     - 0
+     - 14,316
+     - ``r28-scan-order.rst``
+   * - R158
+     - engine
+     - B0 trial: larger drivers for R157's four pins; rerouting left three over (93.4 ps worst); not adopted
+     - +3.5
+     - 0
+     - +0.7 (FF)
+     - 
+     - 0
+     - 
+     - ``r28-scan-order.rst``
+   * - R159
+     - engine
+     - slew swap with scan_en switching on R155: one enable buffer RVT to SLVT, 122.9 to 115.8 ps; flat timing, equivalence and scan pass
+     - +3.0
+     - 0
+     - +8.4 (FF)
+     - 
+     - 0
+     - 14,267
+     - ``r28-scan-order.rst``
+   * - R160
+     - engine
+     - B0 ECO on R159: setup +1.9 ps, hold +0.4 ps (FF, 10 ps unc.), no pin over 80 ps, 876 changed
+     - +1.9
+     - 0
+     - +0.4 (FF)
+     - 
+     - 0
+     - 14,315
+     - ``r28-scan-order.rst``
+   * - R161
+     - engine
+     - sign-off electrical and slack on R159 (--only): running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r28-scan-order.rst``
+   * - R162
+     - both
+     - CI (.ci/run) from a fresh clone of ffd0aec: make ci passed in 1,671 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r28-scan-order.rst``

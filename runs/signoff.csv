@@ -1,19 +1,19 @@
 name,figure,value
 kva_engine,bench_candidates_per_kcycle,1.949
 kva_engine,bench_cycles,40685
-kva_engine,cell_area_um2,15012.9
+kva_engine,cell_area_um2,14267
 kva_engine,core_area_um2,326376
 kva_engine,die_area_um2,329238
 kva_engine,excepted_endpoints,2961
 kva_engine,exceptions,26
-kva_engine,hold_slack_ns,0.006068
+kva_engine,hold_slack_ns,0.008497
 kva_engine,max_delays_ns,0.68
 kva_engine,period_ns,0.68
-kva_engine,power_mw,413.427
-kva_engine,setup_slack_ns,0.00296
+kva_engine,power_mw,413.396
+kva_engine,setup_slack_ns,0.002197
 kva_engine,synth_cells,39625
 kva_engine,timed_endpoints,137762
-kva_engine,wire_length_um,2.08758e+06
+kva_engine,wire_length_um,2.05287e+06
 kva_tile,bench_candidates_per_kcycle,1.949
 kva_tile,bench_cycles,40685
 kva_tile,cell_area_um2,7286.75

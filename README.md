@@ -14,43 +14,39 @@ scales by 1/n and accumulates the weighted values in 40-bit fixed point.
 
 The routed engine, 997.1 x 330.2 um: the interface region on the west edge,
 the eight tiles in four columns (lower row R0, upper row mirrored), the spine
-between them with the monitor keep-out at a third of the width (run R141,
-drawn by `make top-route-image`; R150 adds ten buffers to it).
+between them with the monitor keep-out at a third of the width (run R159,
+drawn by `make top-route-image`).
 
 **Status: release 1.0, signed off at the tile in both revisions, not at the
 top; the design has changed since.** Release 1.0 is the design as committed
 in `6a9b593`. The commits after it mend three faults against the interface
 description in the RTL, add a bench run for APB accesses round a core reset,
-and add stages to the top's layout: a threshold-voltage swap on the finished
-routes and a clock buffer for each port register that clocks too early, and
-in B0 a third mending pass and a slew swap. The tile gives SIGNOFF PASS in
-A0 (whole run R149, on the current RTL) and in B0 (R136). The top's whole
-sign-off run on R141, the layout with the swap and before the clock stage
-(R142), passed 27 checks, slack among them (setup +3.0 ps at SS, hold +6.1
-ps at FF), with drc, lvs, routing, electrical, power and ir, and failed two:
-clocks, since the five registers of the reset trunk clocked 35.3 ps before
-the port registers' mean against the 34 ps allowed, and levels, since the
-tile's whole run then predated two RTL files that it reads (R149 has since
-passed). The clock stage (R150) takes those registers to about 22 ps before
-the mean by the flow's own reading, with the flow's setup and hold as before.
-Sign-off's slack and electrical checks pass on R150 (R152: setup +3.1 ps at
-SS, hold +7.7 ps at FF, 28 of 28 electrical items); its clocks check was
-still running when this was written. The B0 ECO on R150 (R151) changes 926
-instances within the tile's budget of 2,106, keeps every move within 5 um,
-is equivalent to the RTL, meets setup (+1.0 ps) and hold with the 10 ps
-uncertainty (+1.3 ps) in its own reports, and leaves 1 data pin at 86.6 ps
-against 80 ps; no whole sign-off run of the B0 top has been made. Hold cells
-are 7.48% of the top's cell area in A0 and 7.46% in B0, over the 7% target.
-Every miss is listed in `signoff/pending` with its cause.
+and change the top's layout flow: scan chains ordered by clock leaf once the
+tree is built, a threshold-voltage swap and a slew swap on the finished
+routes, a clock buffer for each port register that clocks too early, and in
+B0 a third mending pass. The tile gives SIGNOFF PASS in A0 (whole run R149,
+on the current RTL) and in B0 (R136). The top's layout R155 gave, in
+sign-off's whole run (R156), 28 checks passed, slack among them (setup
++2.2 ps at SS, hold +8.5 ps at FF), clocks (port skew 27.6 ps against
+the 34 ps window), drc, lvs, routing, power and ir, and one failed:
+electrical, on one scan enable pin at 122.8 ps against 120 ps, which no
+repair of the flow saw because every mode holds `scan_en` constant. The
+current layout R159 is R155 with that pin's driver one flavor faster (115.8
+ps by the flow's reading, same routes); sign-off's electrical and slack checks on it (R161) were still running when this was written. The B0 ECO on R159
+(R160) changes 876 instances within the tile's budget of 2,106, keeps every
+move within 5 um, is equivalent to the RTL, meets setup (+1.9 ps) and hold
+with the 10 ps uncertainty (+0.4 ps) in its own reports, and leaves no data
+pin over 80 ps; no whole sign-off run of the B0 top has been made. Every
+miss is listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
 Figures come from the RTL, constraints and flow as committed at the head of
-this branch (runs R141 to R154: the A0 top R150, its B0 ECO R151, the tile of
-R129, which equals R62); rows that name earlier runs are of checks not made
-again on these layouts. Sign-off's whole run of the top (R142) judged R141,
-which differs from R150 by the clock stage's ten buffers and seven resized
-cells. The run names refer to [runs/index.rst](runs/index.rst), where each
+this branch (runs R155 to R161: the A0 top R155 and R159, its B0 ECO R160,
+the tile of R129, which equals R62); rows that name earlier runs are of
+checks not made again on these layouts. Sign-off's whole run of the top
+(R156) judged R155, which differs from R159 by one buffer's threshold
+voltage. The run names refer to [runs/index.rst](runs/index.rst), where each
 record says what was run. Figures that rest on the SRAM's typical-only view
 are estimates.
 
@@ -58,36 +54,36 @@ are estimates.
 |---|---|---|---|---|
 | tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 29 checks pass, on the current RTL; release run R106 | R149, R106 | met |
 | B0 tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 30 checks pass (frozen and electrical at 80 ps among them); release run R107 | R136, R107 | met |
-| top: sign-off | SIGNOFF PASS | on R141: SIGNOFF FAIL, 27 passed, failed clocks (port skew 35.3 ps against 34 ps, 5 of 1,605 port registers) and levels (tile run stale, since rerun); on R150: slack and electrical pass, clocks running when recorded | R142, R152 | open |
-| B0 top: sign-off | SIGNOFF PASS | no run of the layout and timing checks completed: two starts on R144 were stopped by the memory guard beside other runs; R139 on R137 passed lock to crossings | R148, R139 | open |
+| top: sign-off | SIGNOFF PASS | on R155: SIGNOFF FAIL, 28 passed, failed electrical (1 scan enable pin at 122.8 ps against 120 ps); on R159: electrical and slack running (R161) | R156, R161 | open |
+| B0 top: sign-off | SIGNOFF PASS | no run of the layout and timing checks has completed (R148 stopped twice beside other runs; the machine holds one top run at a time) | R148 | open |
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R149 | met |
-| core clock at SS, top, sign-off slack | setup and hold met | R150: +3.1 ps setup at SS, +7.7 ps hold at FF, every mode (R141: +2.96 / +6.07 ps) | R152, R142 | met |
-| port registers' clock spread, top | within 5% of the period (34 ps) | R141: 35.3 ps at SS (sign-off); R150: 22.5 ps by the flow's reading, which reads R141 6 ps wider than sign-off | R142, R150 | open until R152 |
-| flat timing across the tiles, every mode | met | A0 R150: setup -40.4 ps at SS, hold -13.0 ps at SS and -15.3 ps at FF, all on port paths (R141: -9.4, -12.5, -17.2 ps); B0 R151: setup -11.1 ps, hold -19.4 / -19.0 ps on port paths | R150, R151 | open |
-| router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R141) | R62, R142, R150 | met |
+| core clock at SS, top, sign-off slack | setup and hold met | R155: +2.2 ps setup at SS, +8.5 ps hold at FF, every mode | R156 | met |
+| port registers' clock spread, top | within 5% of the period (34 ps) | sign-off's clocks check passes on R155 (24 of 24 items; port skew 27.6 ps) | R156, R155 | met |
+| flat timing across the tiles, every mode | met | A0 R159: setup +0.89 ps at SS, hold +8.27 ps at FF; B0 R160: setup +2.77 ps, hold +3.08 ps with 10 ps uncertainty; port budgets from the engine's registers' mean | R159, R160 | met |
+| router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R155) | R62, R155, R156 | met |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R65, R85 | met |
-| max transition, data / clock | 120 / 60 ps | sign-off's electrical items pass at both levels (top: 28 of 28 on R141 and R150) | R149, R142, R152 | met |
+| max transition, data / clock | 120 / 60 ps | top R155: 25 of 28 electrical items, one scan enable pin at 122.8 ps in every mode; R159: running (R161) | R156, R161 | open |
 | static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R149 | met, estimate |
-| static IR drop, top | 2% | sign-off's ir passes at 413.4 mW | R142 | met, estimate |
+| static IR drop, top | 2% | sign-off's ir passes at 413.4 mW | R156 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 325,241 synthesized (8 x 35,702 and 39,625) | R130 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 63.1% routed | R62 | met |
 | tile outline | 2:1, at most 24,300 um2 | 220.32 x 110.16 um, 24,270 um2 | R62 | met |
 | top outline, aspect, channels | at most 338,000 um2; about 3:1; at most 12 um | 997.1 x 330.2 um, 329,239 um2; 3.02:1; 10.4 um | R134 | met |
-| SLVT share of cells | at most 32% | tile 15.4%, top 16.9% | R149, R150 | met |
-| hold cells, share of cell area | under 7% | tile 5.59%, top 7.48% (HB cells or cells named hold) | R149, R150 | open |
-| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,106) | tile 12 + 2 = 14, top 127 + 365 = 492 | R129, R150 | met |
-| throughput, `bench_candidates_per_kcycle` | at least 1.90 | 1.949 | R142 | met |
-| bench, RTL | every run passes | 14 of 14 items at the tile; 16 of 16 at the engine with the reset window run (15 of 15 in R142, before it) | R149, R154, R142 | met |
-| coverage, lines and branches | at least 90% | passes at both levels | R149, R142 | met |
-| mutants | 26 of 30, 14 of 20 | pass at both levels; four survivors at the engine, argued unobservable at one lane and the specified clocks | R149, R142 | met |
-| gate-level simulation | every run from every start | 22 of 22 at both levels | R149, R142 | met |
-| equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels (R149, R142); equivalence proves the A0 top R150 and the B0 netlists of R151 | R142, R150, R151 | met |
-| scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; A0 engine R141 and R150, B0 engine R144 and R151: 16 chains, 89,057 flops and 2 lockup latches, SCAN PASS | R145, R146, R153 | met |
+| SLVT share of cells | at most 32% | tile 15.4%, top 14.8% | R149, R159 | met |
+| hold cells, share of cell area | under 7% | tile 5.59%, top 3.53% in A0 and 3.52% in B0 (HB cells or cells named hold) | R149, R159, R160 | met |
+| B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,106) | tile 12 + 2 = 14, top 137 + 171 = 308 (R155) | R129, R155 | met |
+| throughput, `bench_candidates_per_kcycle` | at least 1.90 | 1.949 | R156 | met |
+| bench, RTL | every run passes | 14 of 14 items at the tile; 16 of 16 at the engine | R149, R156 | met |
+| coverage, lines and branches | at least 90% | passes at both levels | R149, R156 | met |
+| mutants | 26 of 30, 14 of 20 | pass at both levels; four survivors at the engine, argued unobservable at one lane and the specified clocks | R149, R156 | met |
+| gate-level simulation | every run from every start | 22 of 22 at the tile, 24 of 24 at the engine | R149, R156 | met |
+| equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels (R149, R156); equivalence proves the A0 top R155 and R159 and the B0 netlists of R160 | R156, R159, R160 | met |
+| scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine R155 and R159, B0 engine R160: 16 chains, 89,057 flops and 2 lockup latches, SCAN PASS | R145, R159, R160 | met |
 | no control output unknown after reset | none | none (four-state check on the new RTL) | R135 | met |
-| DRC, LVS, tile and top | clean | both pass at the tile (R149) and at the top on R141 (R142) | R149, R142 | met on R141 |
+| DRC, LVS, tile and top | clean | both pass at the tile (R149) and at the top on R155 (R156) | R149, R156 | met on R155 |
 | B0 ECO, tile | 10 ps hold, 80 ps data slew, at most 4% changed, none moved over 5 um | 103 changed (budget 2,106), largest move 0.054 um; equivalence and scan pass; signed off | R136 | met |
-| B0 ECO, top | the same, held to the tile's budget | 926 changed (364 added, 551 resized, 158 moved; budget 2,106), largest move 2.93 um; router clean; equivalent to the RTL; setup +1.0 ps at SS; hold +1.3 ps (func) and +1.4 ps (shift) at FF with 10 ps uncertainty; 1 data pin over 80 ps (86.6 ps); hold cells 7.46%, SLVT 16.80% | R151 | open |
+| B0 ECO, top | the same, held to the tile's budget | 876 changed (379 added, 489 resized, 130 moved; budget 2,106), largest move 3.07 um; router clean; equivalent to the RTL; setup +1.9 ps at SS; hold +0.4 ps (func, capture) and +3.9 ps (shift) at FF with 10 ps uncertainty; no data pin over 80 ps; hold cells 3.52%, SLVT 14.71% | R160 | met in its own reports, not signed off |
 
 ## What is closed and what is open
 
@@ -103,25 +99,21 @@ Closed: the specification, interface and design review; the reference model
 and its cases; the RTL of both levels at full size with `LANES` = 1; the
 self-checking bench, its mutants and coverage; synthesis of both levels;
 floorplan, power grid, scan, placement, clock tree, routing and GDS of both
-levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); on the top R141,
-every sign-off check but clocks (R142, levels since mended by R149); the
+levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); on the top R155,
+every sign-off check but electrical (R156), the clocks check among them; the
+hold-cell share in both revisions (3.53% and 3.52%, from 7.48% and 7.46%);
+flat timing across the tiles in both revisions, with the port budgets taken
+from the engine's own registers as the integration notes define them; the
 tile's outline and utilization; the SLVT share and B0 exposure of both
 levels; the throughput goal at one lane; the B0 ECO of the tile; the B0 ECO
-of the top within the change budget, with its equivalence and scan shift;
-the hand-off views of both revisions (rebuilt on R150 and R151).
+of the top within the change budget, its slew limit, equivalence and flat
+timing; the hand-off views of both revisions (rebuilt on R159 and R160).
 
-Open, each listed in `signoff/pending` with its figure and cause: the top's
-sign-off on its current layout R150 (slack and electrical pass in R152, its
-clocks check was running when this was written; no whole run on R150); the B0 top's
-sign-off (no run of its layout and timing checks has completed); the B0
-top's one data pin at 86.6 ps against 80 ps; the flow's own timing of the
-top reads `axi_rready` at -1.9 ps (A0) and -3.0 ps (B0) against a port
-reference that clocks earlier than sign-off's; hold cells at 7.48% of the
-top's cell area in A0 and 7.46% in B0, against under 7%; flat timing on port
-paths (A0 R150: setup -40.4 ps, hold -15.3 ps; B0 R151: setup -11.1 ps, hold
--19.4 ps), with the A0 setup figure moved by the clock stage in the flat run
-alone; the bench's own assertions of three tile rules and the delays of the
-clock crossings.
+Open, each listed in `signoff/pending` or here with its figure and cause:
+the top's sign-off on its current layout R159 (electrical failed on R155 in R156 and was still running on R159 in R161; no whole run on
+R159); the B0 top's sign-off (no run of its layout and timing checks has
+completed); the bench's own assertions of three tile rules and the delays of
+the clock crossings.
 
 ## Release 1.0
 
@@ -131,7 +123,7 @@ is released from the best routed databases, because the top's setup and slew
 misses stood after the attempts recorded in `runs/`. It is signed off at the
 tile in A0 and B0 and is not signed off at the top. `make handoff` and
 `make handoff-b0` build the views of the design as it stands; they were last
-run on the layouts of R150 and R151, which follow the later commits below.
+run on the layouts of R159 and R160, which follow the later commits below.
 
 The sign-off command's release runs (`signoff run --release`), all on 1.0:
 
@@ -150,8 +142,16 @@ and `8bd361e` fences the through-bus stages by name (R134, R137);
 `bba75f9` and `af366f6` add the top's threshold-voltage swap (R141),
 `523451e` and `48893a1` the B0 top's third mending pass and slew swap
 (R144), `0cd134e` and `3413729` the APB reset window's bench run and text,
-and `5de927d` and `c105a01` the port register clock stage (R150, R151).
-These commits are not a release.
+and `5de927d` and `c105a01` the port register clock stage (R150, R151);
+`9458bf4` orders the scan chains by clock leaf and keeps the HB cells out of
+placement's setup repair, `377ac84` takes the flat run's port budgets from
+the engine's own registers, `411e032` states that in the integration notes
+(R155), `6737a35`, `ffd0aec` and `6700cb5` make the slew swap the last stage
+of both tops with the scan enable tree judged switching (R159), and
+`eb84ea6` lets the mending stage buffer a held scan enable net (R160).
+`e15638c` adds a B0 driver sizing step that R158 tried; it is not in the
+make chain, and its header says how to run it. These commits are not a
+release.
 
 ## Using the repository
 
@@ -174,9 +174,10 @@ and the cell-mix and B0 exposure checks. It fails on any miss that
 `signoff/pending` does not list. CI runs these in three lanes side by side,
 each taking its steps in turn, so that at most 15 threads run at once: the
 layout (8), the checks that read it (4) and sign-off's function checks (3).
-The last run of `.ci/run` on record passed in 30.5 minutes (1,827 s), from a
-fresh clone of commit be17331 with an empty build folder on this machine,
-while a sign-off run of the top was going on beside it.
+The last run of `.ci/run` on record passed in 27.9 minutes (1,671 s), from a
+fresh clone of commit ffd0aec with an empty build folder on this machine,
+while a sign-off run of the top and a scan simulation were going on beside it
+(R162).
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off
 command's whole run at the tile and then at the top, and then the project's
