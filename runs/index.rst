@@ -1644,7 +1644,7 @@ view is an estimate.
      - ``r28-scan-order.rst``
    * - R161
      - engine
-     - sign-off electrical and slack on R159 (--only): running when recorded
+     - sign-off electrical and slack on R159 (--only): electrical 28 of 28, slack 54 of 54
      - 
      - 
      - 

@@ -265,7 +265,13 @@ Sign-off's electrical and slack on R159 (R161)
 ``signoff run signoff/kva_engine.toml --only electrical,slack -j 4 --out
 build/signoff/kva_engine.r159``, beside CI and the B0 scan simulation:
 
-The run was still going when this was written; its result goes in the next record.
+    PASS  electrical   28 of 28 items passed, 3728 s
+    PASS  slack        54 of 54 items passed, 3731 s
+    SIGNOFF PARTIAL kva_engine (not signed off): 2 passed
+
+The scan enable pin reads 115.8 ps against 120 in the run's own slew report
+(func at SS), and no pin is over its limit in any mode or corner. Setup
++2.2 ps at SS and hold +8.5 ps at FF, as on R155. 3,731 s in all.
 
 Not run
 -------

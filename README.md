@@ -32,7 +32,7 @@ the 34 ps window), drc, lvs, routing, power and ir, and one failed:
 electrical, on one scan enable pin at 122.8 ps against 120 ps, which no
 repair of the flow saw because every mode holds `scan_en` constant. The
 current layout R159 is R155 with that pin's driver one flavor faster (115.8
-ps by the flow's reading, same routes); sign-off's electrical and slack checks on it (R161) were still running when this was written. The B0 ECO on R159
+ps by the flow's reading, same routes); sign-off's electrical (28 of 28) and slack (54 of 54) checks pass on it (R161). The B0 ECO on R159
 (R160) changes 876 instances within the tile's budget of 2,106, keeps every
 move within 5 um, is equivalent to the RTL, meets setup (+1.9 ps) and hold
 with the 10 ps uncertainty (+0.4 ps) in its own reports, and leaves no data
@@ -41,8 +41,8 @@ miss is listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
-Figures come from the RTL, constraints and flow as committed at the head of
-this branch (runs R155 to R161: the A0 top R155 and R159, its B0 ECO R160,
+Figures come from the RTL, constraints and flow as committed in `ffd0aec`
+(runs R155 to R162: the A0 top R155 and R159, its B0 ECO R160,
 the tile of R129, which equals R62); rows that name earlier runs are of
 checks not made again on these layouts. Sign-off's whole run of the top
 (R156) judged R155, which differs from R159 by one buffer's threshold
@@ -54,7 +54,7 @@ are estimates.
 |---|---|---|---|---|
 | tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 29 checks pass, on the current RTL; release run R106 | R149, R106 | met |
 | B0 tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 30 checks pass (frozen and electrical at 80 ps among them); release run R107 | R136, R107 | met |
-| top: sign-off | SIGNOFF PASS | on R155: SIGNOFF FAIL, 28 passed, failed electrical (1 scan enable pin at 122.8 ps against 120 ps); on R159: electrical and slack running (R161) | R156, R161 | open |
+| top: sign-off | SIGNOFF PASS | on R155: SIGNOFF FAIL, 28 passed, failed electrical (1 scan enable pin at 122.8 ps against 120 ps); on R159: electrical 28 of 28 and slack 54 of 54 pass (R161, the two checks alone) | R156, R161 | open |
 | B0 top: sign-off | SIGNOFF PASS | no run of the layout and timing checks has completed (R148 stopped twice beside other runs; the machine holds one top run at a time) | R148 | open |
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R149 | met |
 | core clock at SS, top, sign-off slack | setup and hold met | R155: +2.2 ps setup at SS, +8.5 ps hold at FF, every mode | R156 | met |
@@ -62,7 +62,7 @@ are estimates.
 | flat timing across the tiles, every mode | met | A0 R159: setup +0.89 ps at SS, hold +8.27 ps at FF; B0 R160: setup +2.77 ps, hold +3.08 ps with 10 ps uncertainty; port budgets from the engine's registers' mean | R159, R160 | met |
 | router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R155) | R62, R155, R156 | met |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R65, R85 | met |
-| max transition, data / clock | 120 / 60 ps | top R155: 25 of 28 electrical items, one scan enable pin at 122.8 ps in every mode; R159: running (R161) | R156, R161 | open |
+| max transition, data / clock | 120 / 60 ps | top R155: 25 of 28 electrical items, one scan enable pin at 122.8 ps in every mode; R159: 28 of 28 (115.8 ps on that pin) | R156, R161 | met on R159 |
 | static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R149 | met, estimate |
 | static IR drop, top | 2% | sign-off's ir passes at 413.4 mW | R156 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 325,241 synthesized (8 x 35,702 and 39,625) | R130 | met |
@@ -110,7 +110,7 @@ of the top within the change budget, its slew limit, equivalence and flat
 timing; the hand-off views of both revisions (rebuilt on R159 and R160).
 
 Open, each listed in `signoff/pending` or here with its figure and cause:
-the top's sign-off on its current layout R159 (electrical failed on R155 in R156 and was still running on R159 in R161; no whole run on
+the top's sign-off on its current layout R159 (electrical failed on R155 in R156 and passes on R159 in R161, which ran electrical and slack alone; no whole run on
 R159); the B0 top's sign-off (no run of its layout and timing checks has
 completed); the bench's own assertions of three tile rules and the delays of
 the clock crossings.
