@@ -238,7 +238,7 @@ hold cells 3.53%, SLVT 14.81%.
 
 The B0 ECO on R159 (R160) first stopped in its first mending pass: the ECO's
 scan enable repair had left the same pin at 101.8 ps against 80, and the
-pass refused to buffer a net under dont_touch (RSZ-3017). The mending stage
+pass refused to buffer a net under dont_touch. The mending stage
 (``eb84ea6``) now lets such a held net go for its buffer and holds the net,
 the buffer and its new net again; the A0 top's mending met no held net. With
 that, R160:
