@@ -1662,3 +1662,23 @@ view is an estimate.
      - 
      - 
      - ``r28-scan-order.rst``
+   * - R163
+     - engine
+     - whole sign-off of the B0 top R160 with --record: SIGNOFF PASS, 30 passed; setup +0.99 ps at SS, hold +3.14 ps at FF (10 ps unc.)
+     - +1.0
+     - 0
+     - +3.1 (FF)
+     - 
+     - 0
+     - 14,315
+     - ``r29-top-signoff.rst``
+   * - R164
+     - engine
+     - whole sign-off of the A0 top R159 with --record: started after R163; no verdict in this record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r29-top-signoff.rst``

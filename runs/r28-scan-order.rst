@@ -118,16 +118,16 @@ the clocks propagated first, as ``sdc.tcl`` does.
 ``make flat-timing`` and ``make b0-flat-timing``, six runs each (func,
 shift and capture at SS and FF):
 
-==========================  ==================  ==================  ==========
-layout and reference        setup, worst        hold, worst         gate
-==========================  ==================  ==================  ==========
-A0 R150, old reference      -40.4 ps (func SS)  -15.3 ps (FF)       FAIL
-A0 R150, engine's registers +3.13 ps            +7.71 ps (FF)       PASS
-A0 R155, engine's registers +0.89 ps            +8.27 ps (FF)       PASS
-B0 R151, old reference      -11.1 ps            -19.4 ps            FAIL
-B0 R151, engine's registers -3.14 ps (func SS)  +3.15 ps (FF)       FAIL
-B0 R157, engine's registers +1.72 ps            +2.30 ps (FF)       PASS
-==========================  ==================  ==================  ==========
+==============================  ==================  ==================  ==========
+layout and reference            setup, worst        hold, worst         gate
+==============================  ==================  ==================  ==========
+A0 R150, old reference          -40.4 ps (func SS)  -15.3 ps (FF)       FAIL
+A0 R150, engine's registers     +3.13 ps            +7.71 ps (FF)       PASS
+A0 R155, engine's registers     +0.89 ps            +8.27 ps (FF)       PASS
+B0 R151, old reference          -11.1 ps            -19.4 ps            FAIL
+B0 R151, engine's registers     -3.14 ps (func SS)  +3.15 ps (FF)       FAIL
+B0 R157, engine's registers     +1.72 ps            +2.30 ps (FF)       PASS
+==============================  ==================  ==================  ==========
 
 The gate reads ``signoff/pending``, whose flat-timing rows are removed, so
 each figure above is judged against zero. On R155 the worst setup is a
@@ -201,8 +201,10 @@ equiv, rtl, placement, gatesim (24 of 24), mutants, lvs, drc, crossings,
 grid, macros, power (413.4 mW), parasitics, corners, exceptions,
 constrained, sdc, ir and goals; 13,247 s in all. Setup is met at every
 corner and mode (+2.2 ps at SS) and hold too (+8.5 ps at FF). The clocks
-check, which failed on R141 (R142, 35.3 ps), passes: sign-off's port skew
-figure is 27.6 ps against 34 ps. (R152's clocks check on R150 never
+check, which failed on R141 (R142, 35.3 ps), passes: in func and capture
+the widest port register stands 8.6 ps from the mean at SS against 34 ps.
+The run's figure ``port_skew_ns`` (27.6 ps) is the widest over all modes,
+shift's, where the window is 500 ps (``r29-top-signoff.rst``). (R152's clocks check on R150 never
 finished: its run was stopped when that session ended.) The run wrote the
 top's row of ``runs/signoff.csv`` (setup +0.002197 ns, hold +0.00849 ns,
 14,267 um2, 413.4 mW, 2.053 m of wire), which replaces R142's.
@@ -286,8 +288,8 @@ Not run
 * A whole run at the tile: the tile did not change, and R149 stands.
 * The B0 driver sizing step of R158 is not in the chain; the pins it aimed
   at are gone in R160, where the B0 ECO starts from R159.
-* The flow's own port spread (11.3 ps at SS on R155) reads lower than
-  sign-off's port skew (27.6 ps); the two measures were not reconciled.
+* The flow's own port spread (11.3 ps at SS on R155) was not compared
+  with sign-off's here; ``r29-top-signoff.rst`` compares them.
 * The hold cells left on scan links (1,103 on R155) and the B0 exposure's
   count of the scan enable tree (a net that a constant drives, 122.8 ps on
   R155, counted as held constant) were not worked on further.

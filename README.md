@@ -17,36 +17,36 @@ the eight tiles in four columns (lower row R0, upper row mirrored), the spine
 between them with the monitor keep-out at a third of the width (run R159,
 drawn by `make top-route-image`).
 
-**Status: release 1.0, signed off at the tile in both revisions, not at the
-top; the design has changed since.** Release 1.0 is the design as committed
-in `6a9b593`. The commits after it mend three faults against the interface
-description in the RTL, add a bench run for APB accesses round a core reset,
-and change the top's layout flow: scan chains ordered by clock leaf once the
-tree is built, a threshold-voltage swap and a slew swap on the finished
-routes, a clock buffer for each port register that clocks too early, and in
-B0 a third mending pass. The tile gives SIGNOFF PASS in A0 (whole run R149,
-on the current RTL) and in B0 (R136). The top's layout R155 gave, in
-sign-off's whole run (R156), 28 checks passed, slack among them (setup
-+2.2 ps at SS, hold +8.5 ps at FF), clocks (port skew 27.6 ps against
-the 34 ps window), drc, lvs, routing, power and ir, and one failed:
+**Status: release 1.0; the current design is signed off at the tile in
+both revisions and at the B0 top, not yet at the A0 top.** Release 1.0 is
+the design as committed in `6a9b593`. The commits after it mend three
+faults against the interface description in the RTL, add a bench run for
+APB accesses round a core reset, and change the top's layout flow: scan
+chains ordered by clock leaf once the tree is built, a threshold-voltage
+swap and a slew swap on the finished routes, a clock buffer for each port
+register that clocks too early, and in B0 a third mending pass. The tile
+gives SIGNOFF PASS in A0 (whole run R149, on the current RTL) and in B0
+(R136). The B0 top, the B0 ECO R160 on the A0 top R159, gives SIGNOFF PASS
+in its whole run (R163, 30 checks passed: setup +1.0 ps at SS, hold +3.1 ps
+at FF with the 10 ps uncertainty, every data pin under 80 ps, frozen
+against R159). The A0 top R159 has no whole run yet: its layout R155 gave,
+in sign-off's whole run (R156), 28 checks passed (setup +2.2 ps at SS, hold
++8.5 ps at FF, clocks with the widest port register 8.6 ps from the mean at
+SS in func against 34 ps, drc, lvs, routing, power and ir) and one failed,
 electrical, on one scan enable pin at 122.8 ps against 120 ps, which no
-repair of the flow saw because every mode holds `scan_en` constant. The
-current layout R159 is R155 with that pin's driver one flavor faster (115.8
-ps by the flow's reading, same routes); sign-off's electrical (28 of 28) and slack (54 of 54) checks pass on it (R161). The B0 ECO on R159
-(R160) changes 876 instances within the tile's budget of 2,106, keeps every
-move within 5 um, is equivalent to the RTL, meets setup (+1.9 ps) and hold
-with the 10 ps uncertainty (+0.4 ps) in its own reports, and leaves no data
-pin over 80 ps; no whole sign-off run of the B0 top has been made. Every
-miss is listed in `signoff/pending` with its cause.
+repair of the flow saw because every mode holds `scan_en` constant. R159
+is R155 with that pin's driver one flavor faster (same routes), and
+sign-off's electrical (28 of 28) and slack (54 of 54) checks pass on it
+(R161). Every miss is listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
 Figures come from the RTL, constraints and flow as committed in `ffd0aec`
-(runs R155 to R162: the A0 top R155 and R159, its B0 ECO R160,
+(runs R155 to R163: the A0 top R155 and R159, its B0 ECO R160,
 the tile of R129, which equals R62); rows that name earlier runs are of
-checks not made again on these layouts. Sign-off's whole run of the top
+checks not made again on these layouts. Sign-off's whole run of the A0 top
 (R156) judged R155, which differs from R159 by one buffer's threshold
-voltage. The run names refer to [runs/index.rst](runs/index.rst), where each
+voltage; its whole run of the B0 top (R163) judged R160. The run names refer to [runs/index.rst](runs/index.rst), where each
 record says what was run. Figures that rest on the SRAM's typical-only view
 are estimates.
 
@@ -55,16 +55,16 @@ are estimates.
 | tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 29 checks pass, on the current RTL; release run R106 | R149, R106 | met |
 | B0 tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 30 checks pass (frozen and electrical at 80 ps among them); release run R107 | R136, R107 | met |
 | top: sign-off | SIGNOFF PASS | on R155: SIGNOFF FAIL, 28 passed, failed electrical (1 scan enable pin at 122.8 ps against 120 ps); on R159: electrical 28 of 28 and slack 54 of 54 pass (R161, the two checks alone) | R156, R161 | open |
-| B0 top: sign-off | SIGNOFF PASS | no run of the layout and timing checks has completed (R148 stopped twice beside other runs; the machine holds one top run at a time) | R148 | open |
+| B0 top: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run on R160, 30 checks pass (frozen against R159, electrical at 80 ps among them) | R163 | met |
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R149 | met |
-| core clock at SS, top, sign-off slack | setup and hold met | R155: +2.2 ps setup at SS, +8.5 ps hold at FF, every mode | R156 | met |
-| port registers' clock spread, top | within 5% of the period (34 ps) | sign-off's clocks check passes on R155 (24 of 24 items; port skew 27.6 ps) | R156, R155 | met |
+| core clock at SS, top, sign-off slack | setup and hold met | A0 R155: +2.2 ps setup at SS, +8.5 ps hold at FF, every mode; B0 R160: +1.0 ps setup at SS, +3.1 ps hold at FF with 10 ps uncertainty | R156, R163 | met |
+| port registers' clock spread, top | within 5% of the period (34 ps) | sign-off's clocks check passes on R155 (24 of 24 items): widest port register 8.6 ps from the mean at SS in func and capture (the flow's own reading 11.3 ps, before the last routes); shift's 27.6 ps, on the first register of scan chain 15, is held to shift's 500 ps | R156, R155 | met |
 | flat timing across the tiles, every mode | met | A0 R159: setup +0.89 ps at SS, hold +8.27 ps at FF; B0 R160: setup +2.77 ps, hold +3.08 ps with 10 ps uncertainty; port budgets from the engine's registers' mean | R159, R160 | met |
 | router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R155) | R62, R155, R156 | met |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R65, R85 | met |
 | max transition, data / clock | 120 / 60 ps | top R155: 25 of 28 electrical items, one scan enable pin at 122.8 ps in every mode; R159: 28 of 28 (115.8 ps on that pin) | R156, R161 | met on R159 |
 | static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R149 | met, estimate |
-| static IR drop, top | 2% | sign-off's ir passes at 413.4 mW | R156 | met, estimate |
+| static IR drop, top | 2% | sign-off's ir passes at 413.4 mW (1.87% on R160) | R156, R163 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 325,241 synthesized (8 x 35,702 and 39,625) | R130 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 63.1% routed | R62 | met |
@@ -81,9 +81,9 @@ are estimates.
 | equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels (R149, R156); equivalence proves the A0 top R155 and R159 and the B0 netlists of R160 | R156, R159, R160 | met |
 | scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine R155 and R159, B0 engine R160: 16 chains, 89,057 flops and 2 lockup latches, SCAN PASS | R145, R159, R160 | met |
 | no control output unknown after reset | none | none (four-state check on the new RTL) | R135 | met |
-| DRC, LVS, tile and top | clean | both pass at the tile (R149) and at the top on R155 (R156) | R149, R156 | met on R155 |
+| DRC, LVS, tile and top | clean | both pass at the tile (R149), at the A0 top on R155 (R156) and at the B0 top on R160 (R163) | R149, R156, R163 | met on R155 and R160 |
 | B0 ECO, tile | 10 ps hold, 80 ps data slew, at most 4% changed, none moved over 5 um | 103 changed (budget 2,106), largest move 0.054 um; equivalence and scan pass; signed off | R136 | met |
-| B0 ECO, top | the same, held to the tile's budget | 876 changed (379 added, 489 resized, 130 moved; budget 2,106), largest move 3.07 um; router clean; equivalent to the RTL; setup +1.9 ps at SS; hold +0.4 ps (func, capture) and +3.9 ps (shift) at FF with 10 ps uncertainty; no data pin over 80 ps; hold cells 3.52%, SLVT 14.71% | R160 | met in its own reports, not signed off |
+| B0 ECO, top | the same, held to the tile's budget | 876 changed (379 added, 489 resized, 130 moved; budget 2,106), largest move 3.07 um; router clean; equivalent to the RTL; setup +1.9 ps at SS; hold +0.4 ps (func, capture) and +3.9 ps (shift) at FF with 10 ps uncertainty; no data pin over 80 ps; hold cells 3.52%, SLVT 14.71%; signed off (R163: setup +1.0 ps, hold +3.1 ps, worst data pin 79.7 ps) | R160, R163 | met |
 
 ## What is closed and what is open
 
@@ -99,20 +99,21 @@ Closed: the specification, interface and design review; the reference model
 and its cases; the RTL of both levels at full size with `LANES` = 1; the
 self-checking bench, its mutants and coverage; synthesis of both levels;
 floorplan, power grid, scan, placement, clock tree, routing and GDS of both
-levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); on the top R155,
-every sign-off check but electrical (R156), the clocks check among them; the
+levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); the B0 top's
+sign-off on R160 (SIGNOFF PASS, R163); on the A0 top R155, every sign-off
+check but electrical (R156), the clocks check among them; the
 hold-cell share in both revisions (3.53% and 3.52%, from 7.48% and 7.46%);
 flat timing across the tiles in both revisions, with the port budgets taken
 from the engine's own registers as the integration notes define them; the
 tile's outline and utilization; the SLVT share and B0 exposure of both
 levels; the throughput goal at one lane; the B0 ECO of the tile; the B0 ECO
 of the top within the change budget, its slew limit, equivalence and flat
-timing; the hand-off views of both revisions (rebuilt on R159 and R160).
+timing, signed off in R163; the hand-off views of both revisions (rebuilt on R159 and R160).
 
 Open, each listed in `signoff/pending` or here with its figure and cause:
-the top's sign-off on its current layout R159 (electrical failed on R155 in R156 and passes on R159 in R161, which ran electrical and slack alone; no whole run on
-R159); the B0 top's sign-off (no run of its layout and timing checks has
-completed); the bench's own assertions of three tile rules and the delays of
+the A0 top's sign-off on its current layout R159 (electrical failed on
+R155 in R156 and passes on R159 in R161, which ran electrical and slack
+alone; the whole run on R159, R164, has no verdict on record); the bench's own assertions of three tile rules and the delays of
 the clock crossings.
 
 ## Release 1.0
