@@ -1674,11 +1674,11 @@ view is an estimate.
      - ``r29-top-signoff.rst``
    * - R164
      - engine
-     - whole sign-off of the A0 top R159 with --record: started after R163; no verdict in this record
+     - whole sign-off of the A0 top R159 with --record: SIGNOFF PASS, 29 passed; setup +2.20 ps at SS, hold +8.50 ps at FF
+     - +2.2
+     - 0
+     - +8.5 (FF)
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 14,267
      - ``r29-top-signoff.rst``

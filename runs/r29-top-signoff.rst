@@ -97,20 +97,46 @@ The A0 top's whole sign-off (R164)
 ----------------------------------
 
 ``signoff run signoff/kva_engine.toml --record -j 10 --out
-build/signoff/kva_engine``, on R159, started at 07:42 when R163 ended. It
-had not finished when this record was written; its verdict is not
-recorded here.
+build/signoff/kva_engine``, on R159, started at 07:42 when R163 ended::
+
+    PASS  lock, size, design, structure, bench (16 of 16), coverage, equiv, rtl
+    PASS  gatesim      24 of 24 items passed, 619 s
+    PASS  mutants      2 of 2 items passed, 1219 s
+    PASS  power        4 of 4 items passed, 2713 s
+    PASS  placement, grid
+    PASS  drc          3 of 3 items passed, 4124 s
+            note: the deck ran on 680 of the die's 3400 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed, 4714 s
+    PASS  macros, crossings (11 of 11)
+    PASS  electrical   28 of 28 items passed, 6520 s
+    PASS  parasitics, corners
+    PASS  slack        54 of 54 items passed, 6529 s
+    PASS  exceptions   3 of 3 items passed, 11453 s
+    PASS  clocks       24 of 24 items passed, 11454 s
+    PASS  constrained, sdc (33 of 33)
+    PASS  ir           2 of 2 items passed, 12008 s
+    PASS  routing      6 of 6 items passed, 12858 s
+    PASS  levels, goals
+    N/A   frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS kva_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+3 h 35 min in all (``real 214m43s``). Setup +2.20 ps at SS and hold
++8.50 ps at FF, every mode, as R156 read R155; the scan enable pin that
+failed R156 reads 115.8 ps against 120 ps (func, SS) and is the worst data
+pin. The widest port register stands 8.6 ps from the mean at SS (func and
+capture, 1,605 registers), 7.4 ps at FF; shift's widest is 27.6 ps against
+500 ps. Clock slew 30.9 ps at TT; power 413.4 mW; IR drop 1.87%; cell area
+14,267.0 um2; drc and routing 0 (303,606 markers in rules that stock blocks
+break too, not judged). The run's ``--record`` left ``runs/signoff.csv``
+as R156 had written it: every figure that it records is the same.
 
 Not run
 -------
 
-* A0's whole run on R159 (R164) had no verdict when this record was
-  written. On R159, sign-off's electrical and slack checks pass (R161); the
-  rest of its checks judged R155 (R156).
 * No layout, ECO or flow script changed, so no layout stage, equivalence,
   scan shift or flat timing run was repeated; their figures are those of
   ``r28-scan-order.rst``.
 * The tile's sign-off runs (R149, R136) were not repeated: the tiles did not
   change.
-* R163's drc ran on the deck's 680 windows of 3,400 that its default seed
-  draws; no other seed was run.
+* R163's and R164's drc ran on the deck's 680 windows of 3,400 that its
+  default seed draws; no other seed was run.

@@ -17,36 +17,32 @@ the eight tiles in four columns (lower row R0, upper row mirrored), the spine
 between them with the monitor keep-out at a third of the width (run R159,
 drawn by `make top-route-image`).
 
-**Status: release 1.0; the current design is signed off at the tile in
-both revisions and at the B0 top, not yet at the A0 top.** Release 1.0 is
-the design as committed in `6a9b593`. The commits after it mend three
-faults against the interface description in the RTL, add a bench run for
-APB accesses round a core reset, and change the top's layout flow: scan
-chains ordered by clock leaf once the tree is built, a threshold-voltage
-swap and a slew swap on the finished routes, a clock buffer for each port
-register that clocks too early, and in B0 a third mending pass. The tile
-gives SIGNOFF PASS in A0 (whole run R149, on the current RTL) and in B0
-(R136). The B0 top, the B0 ECO R160 on the A0 top R159, gives SIGNOFF PASS
-in its whole run (R163, 30 checks passed: setup +1.0 ps at SS, hold +3.1 ps
-at FF with the 10 ps uncertainty, every data pin under 80 ps, frozen
-against R159). The A0 top R159 has no whole run yet: its layout R155 gave,
-in sign-off's whole run (R156), 28 checks passed (setup +2.2 ps at SS, hold
-+8.5 ps at FF, clocks with the widest port register 8.6 ps from the mean at
-SS in func against 34 ps, drc, lvs, routing, power and ir) and one failed,
-electrical, on one scan enable pin at 122.8 ps against 120 ps, which no
-repair of the flow saw because every mode holds `scan_en` constant. R159
-is R155 with that pin's driver one flavor faster (same routes), and
-sign-off's electrical (28 of 28) and slack (54 of 54) checks pass on it
-(R161). Every miss is listed in `signoff/pending` with its cause.
+**Status: release 1.0; the current design is signed off at the tile and
+at the top in both revisions (SIGNOFF PASS).** Release 1.0 is the design as
+committed in `6a9b593`. The commits after it mend three faults against the
+interface description in the RTL, add a bench run for APB accesses round a
+core reset, and change the top's layout flow: scan chains ordered by clock
+leaf once the tree is built, a threshold-voltage swap and a slew swap on the
+finished routes, a clock buffer for each port register that clocks too
+early, and in B0 a third mending pass. The tile gives SIGNOFF PASS in A0
+(whole run R149, on the current RTL) and in B0 (R136). The A0 top R159
+gives SIGNOFF PASS in its whole run (R164, 29 checks passed: setup +2.2 ps
+at SS, hold +8.5 ps at FF, the widest port register 8.6 ps from the mean at
+SS against 34 ps, every data pin under 120 ps). The B0 top, the B0 ECO R160
+on R159, gives SIGNOFF PASS in its whole run (R163, 30 checks passed: setup
++1.0 ps at SS, hold +3.1 ps at FF with the 10 ps uncertainty, every data pin
+under 80 ps, frozen against R159). These results are not a release: no
+release run (`signoff run --release`) was made on them. What stays open is
+listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
 Figures come from the RTL, constraints and flow as committed in `ffd0aec`
-(runs R155 to R163: the A0 top R155 and R159, its B0 ECO R160,
+(runs R155 to R164: the A0 top R155 and R159, its B0 ECO R160,
 the tile of R129, which equals R62); rows that name earlier runs are of
-checks not made again on these layouts. Sign-off's whole run of the A0 top
-(R156) judged R155, which differs from R159 by one buffer's threshold
-voltage; its whole run of the B0 top (R163) judged R160. The run names refer to [runs/index.rst](runs/index.rst), where each
+checks not made again on these layouts. Sign-off's whole runs judged the A0
+top R159 (R164) and the B0 top R160 (R163); R156 judged R155, which differs
+from R159 by one buffer's threshold voltage. The run names refer to [runs/index.rst](runs/index.rst), where each
 record says what was run. Figures that rest on the SRAM's typical-only view
 are estimates.
 
@@ -54,17 +50,17 @@ are estimates.
 |---|---|---|---|---|
 | tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 29 checks pass, on the current RTL; release run R106 | R149, R106 | met |
 | B0 tile: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run, 30 checks pass (frozen and electrical at 80 ps among them); release run R107 | R136, R107 | met |
-| top: sign-off | SIGNOFF PASS | on R155: SIGNOFF FAIL, 28 passed, failed electrical (1 scan enable pin at 122.8 ps against 120 ps); on R159: electrical 28 of 28 and slack 54 of 54 pass (R161, the two checks alone) | R156, R161 | open |
+| top: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run on R159, 29 checks pass (R155 had failed electrical in R156 on one scan enable pin at 122.8 ps) | R164 | met |
 | B0 top: sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run on R160, 30 checks pass (frozen against R159, electrical at 80 ps among them) | R163 | met |
 | core clock 680 ps, tile, sign-off slack | setup and hold met | +21.1 ps setup (SS), +9.0 ps hold (FF), every mode | R149 | met |
-| core clock at SS, top, sign-off slack | setup and hold met | A0 R155: +2.2 ps setup at SS, +8.5 ps hold at FF, every mode; B0 R160: +1.0 ps setup at SS, +3.1 ps hold at FF with 10 ps uncertainty | R156, R163 | met |
-| port registers' clock spread, top | within 5% of the period (34 ps) | sign-off's clocks check passes on R155 (24 of 24 items): widest port register 8.6 ps from the mean at SS in func and capture (the flow's own reading 11.3 ps, before the last routes); shift's 27.6 ps, on the first register of scan chain 15, is held to shift's 500 ps | R156, R155 | met |
+| core clock at SS, top, sign-off slack | setup and hold met | A0 R159: +2.2 ps setup at SS, +8.5 ps hold at FF, every mode; B0 R160: +1.0 ps setup at SS, +3.1 ps hold at FF with 10 ps uncertainty | R164, R163 | met |
+| port registers' clock spread, top | within 5% of the period (34 ps) | sign-off's clocks check passes on R159 and R160 (24 of 24 items): widest port register 8.6 and 8.8 ps from the mean at SS in func and capture (the flow's own reading 11.3 ps, before the last routes); shift's 27.6 ps, on the first register of scan chain 15, is held to shift's 500 ps | R164, R163 | met |
 | flat timing across the tiles, every mode | met | A0 R159: setup +0.89 ps at SS, hold +8.27 ps at FF; B0 R160: setup +2.77 ps, hold +3.08 ps with 10 ps uncertainty; port budgets from the engine's registers' mean | R159, R160 | met |
-| router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R155) | R62, R155, R156 | met |
+| router violations, tile and top | none | 0 and 0 (sign-off's routing passes on R159 and R160) | R62, R164, R163 | met |
 | setup / hold uncertainty | 20 / 5 ps | in every mode's constraints | R65, R85 | met |
-| max transition, data / clock | 120 / 60 ps | top R155: 25 of 28 electrical items, one scan enable pin at 122.8 ps in every mode; R159: 28 of 28 (115.8 ps on that pin) | R156, R161 | met on R159 |
+| max transition, data / clock | 120 / 60 ps | top R159: 28 of 28 electrical items (worst a scan enable pin at 115.8 ps; 122.8 ps on R155); B0 R160: 28 of 28 at 80 ps (worst 79.7 ps) | R164, R163 | met |
 | static IR drop, tile | 1% | sign-off's ir passes at 49.4 mW | R149 | met, estimate |
-| static IR drop, top | 2% | sign-off's ir passes at 413.4 mW (1.87% on R160) | R156, R163 | met, estimate |
+| static IR drop, top | 2% | sign-off's ir passes at 413.4 mW, 1.87% on R159 and R160 | R164, R163 | met, estimate |
 | cells, eight tiles and top | about 320,000 | 325,241 synthesized (8 x 35,702 and 39,625) | R130 | met |
 | SRAM macros | 64 | 64 | R01 | met |
 | tile utilization (cells over core less macros) | 63% | 63.1% routed | R62 | met |
@@ -73,15 +69,15 @@ are estimates.
 | SLVT share of cells | at most 32% | tile 15.4%, top 14.8% | R149, R159 | met |
 | hold cells, share of cell area | under 7% | tile 5.59%, top 3.53% in A0 and 3.52% in B0 (HB cells or cells named hold) | R149, R159, R160 | met |
 | B0 exposure, nets over 80 ps and hold ends under 10 ps | at most 4% of a tile's instances (2,106) | tile 12 + 2 = 14, top 137 + 171 = 308 (R155) | R129, R155 | met |
-| throughput, `bench_candidates_per_kcycle` | at least 1.90 | 1.949 | R156 | met |
-| bench, RTL | every run passes | 14 of 14 items at the tile; 16 of 16 at the engine | R149, R156 | met |
-| coverage, lines and branches | at least 90% | passes at both levels | R149, R156 | met |
-| mutants | 26 of 30, 14 of 20 | pass at both levels; four survivors at the engine, argued unobservable at one lane and the specified clocks | R149, R156 | met |
-| gate-level simulation | every run from every start | 22 of 22 at the tile, 24 of 24 at the engine | R149, R156 | met |
-| equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels (R149, R156); equivalence proves the A0 top R155 and R159 and the B0 netlists of R160 | R156, R159, R160 | met |
+| throughput, `bench_candidates_per_kcycle` | at least 1.90 | 1.949 | R164 | met |
+| bench, RTL | every run passes | 14 of 14 items at the tile; 16 of 16 at the engine | R149, R164 | met |
+| coverage, lines and branches | at least 90% | passes at both levels | R149, R164 | met |
+| mutants | 26 of 30, 14 of 20 | pass at both levels; four survivors at the engine, argued unobservable at one lane and the specified clocks | R149, R164 | met |
+| gate-level simulation | every run from every start | 22 of 22 at the tile, 24 of 24 at the engine | R149, R164 | met |
+| equivalence, routed netlists against RTL | proved | sign-off's equiv and rtl pass at both levels and revisions (R149, R136, R164, R163); equivalence proves the A0 top R159 and the B0 netlists of R160 | R164, R163, R159, R160 | met |
 | scan shift through every chain | every flop | tile: 16 chains, 8,594 flops; engine R155 and R159, B0 engine R160: 16 chains, 89,057 flops and 2 lockup latches, SCAN PASS | R145, R159, R160 | met |
 | no control output unknown after reset | none | none (four-state check on the new RTL) | R135 | met |
-| DRC, LVS, tile and top | clean | both pass at the tile (R149), at the A0 top on R155 (R156) and at the B0 top on R160 (R163) | R149, R156, R163 | met on R155 and R160 |
+| DRC, LVS, tile and top | clean | both pass at the tile (R149), at the A0 top on R159 (R164) and at the B0 top on R160 (R163) | R149, R164, R163 | met |
 | B0 ECO, tile | 10 ps hold, 80 ps data slew, at most 4% changed, none moved over 5 um | 103 changed (budget 2,106), largest move 0.054 um; equivalence and scan pass; signed off | R136 | met |
 | B0 ECO, top | the same, held to the tile's budget | 876 changed (379 added, 489 resized, 130 moved; budget 2,106), largest move 3.07 um; router clean; equivalent to the RTL; setup +1.9 ps at SS; hold +0.4 ps (func, capture) and +3.9 ps (shift) at FF with 10 ps uncertainty; no data pin over 80 ps; hold cells 3.52%, SLVT 14.71%; signed off (R163: setup +1.0 ps, hold +3.1 ps, worst data pin 79.7 ps) | R160, R163 | met |
 
@@ -99,10 +95,9 @@ Closed: the specification, interface and design review; the reference model
 and its cases; the RTL of both levels at full size with `LANES` = 1; the
 self-checking bench, its mutants and coverage; synthesis of both levels;
 floorplan, power grid, scan, placement, clock tree, routing and GDS of both
-levels; the tile's sign-off in A0 and B0 (SIGNOFF PASS); the B0 top's
-sign-off on R160 (SIGNOFF PASS, R163); on the A0 top R155, every sign-off
-check but electrical (R156), the clocks check among them; the
-hold-cell share in both revisions (3.53% and 3.52%, from 7.48% and 7.46%);
+levels; sign-off of the tile and the top in A0 and B0 (SIGNOFF PASS: R149,
+R136, R164 on the A0 top R159, R163 on the B0 top R160), with the top's
+clocks check among them; the hold-cell share in both revisions (3.53% and 3.52%, from 7.48% and 7.46%);
 flat timing across the tiles in both revisions, with the port budgets taken
 from the engine's own registers as the integration notes define them; the
 tile's outline and utilization; the SLVT share and B0 exposure of both
@@ -110,11 +105,9 @@ levels; the throughput goal at one lane; the B0 ECO of the tile; the B0 ECO
 of the top within the change budget, its slew limit, equivalence and flat
 timing, signed off in R163; the hand-off views of both revisions (rebuilt on R159 and R160).
 
-Open, each listed in `signoff/pending` or here with its figure and cause:
-the A0 top's sign-off on its current layout R159 (electrical failed on
-R155 in R156 and passes on R159 in R161, which ran electrical and slack
-alone; the whole run on R159, R164, has no verdict on record); the bench's own assertions of three tile rules and the delays of
-the clock crossings.
+Open, each listed in `signoff/pending` with its cause: the bench's own
+assertions of three tile rules and the delays of the clock crossings. No
+release run of the sign-off command has been made on the current design.
 
 ## Release 1.0
 
